@@ -1,0 +1,24 @@
+// Simulation model of the fakeram_256x128 macro, one read or write port.
+module fakeram_256x128 (
+  output reg [127:0] rd_out,
+  input      [7:0]   addr_in,
+  input              we_in,
+  input      [127:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  // A write replaces the word and returns its old value; the kit model ORs it in.
+  // With ce_in low the output keeps its last value, as the macro's latch does.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
