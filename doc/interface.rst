@@ -153,7 +153,9 @@ oversampling mode and the active table set are latched at the period's first bea
 ``enable`` is sampled there too. An open period always runs to its end.
 
 A beat with ``s_start`` is a field start. Table swap and late counting (below) happen at every
-field start, also while the slice is disabled. If a period is open at a field start, it is
+field start, also while the slice is disabled. The swap comes first, so the running check and the
+period that the field-start beat opens see the newly active set, and field N uses table N. A
+table whose last beat is taken at the same edge as a field start is not yet pending there. If a period is open at a field start, it is
 discarded and ``short_period`` is set, and the field-start beat then starts a new period.
 
 A period is issued to the lanes when it closes. The lanes take 16 cycles per period. A period
@@ -286,8 +288,16 @@ The ring is a 731-bit shift chain on ``ring_clk``. Chain bit 0 drives ``ring_out
        ``ring_busy``; ``ring_busy`` is then cleared
    * - ``ring_shift``, no request open, no capture
      - bit i takes bit i+1, bit 730 takes ``ring_in``
-   * - ``ring_shift`` while a request is open, or with ``ring_capture``
+   * - ``ring_shift`` while a request is open (also in the cycle of ``ring_update``), or with
+       ``ring_capture``
      - ignored; ``ring_busy`` is set
+
+``ring_update`` and ``ring_capture`` in one cycle both act. A capture loads the ``ring_busy`` value
+from before its edge, and a command ignored at the same edge sets ``ring_busy`` again after it.
+While the ring is in reset, every command is ignored without a flag, the chain holds and
+``ring_out`` keeps showing bit 0. ``ring_rst_n`` must stay low for at least three ``ring_clk``
+cycles, and the ring domain is in reset over the same edges, counted on ``ring_clk``, as the core
+is for ``rst_n``.
 
 A request opens at the edge that samples ``ring_update`` and closes once the core's acknowledge
 has crossed back. It is always closed after three ``ring_clk`` cycles while ``clk`` runs, also
@@ -339,7 +349,7 @@ applies it from that edge on.
      - configuration: the channel (0 to 24) that beam b's tap t multiplies; 25 to 31 select zero
 
 Flags [4:0] are sticky in the core and clear at a core reset or at an update with
-``status_clear``. Flags [4:0], [6] and [7] are slow levels that cross to the ring one bit at a
+``status_clear``. A flag event at the edge of such an update sets its flag. Flags [4:0], [6] and [7] are slow levels that cross to the ring one bit at a
 time, so a capture shows them two or three ``ring_clk`` cycles late. The chain's data flip-flops
 have no reset: after power-up the chain holds unknown values until it is shifted or captured.
 
@@ -356,8 +366,8 @@ When changes apply
 Scan
 ----
 
-``scan_en`` is 0 in functional operation. In shift mode it is 1, every flip-flop except the
+``scan_en`` is 0 in functional operation. In shift mode it is 1, both clocks run at 10 ns, every flip-flop except the
 synchronisers and reset synchronisers shifts on its chain, and each clock gate is open. The 32
 chains run from ``scan_in[i]`` to ``scan_out[i]``, with at most 400 flip-flops each, and each
-chain stays in one clock domain. ASAP7's scan flip-flops have an inverting output, so a chain
-inverts every other stage; the chain table from the flow gives each stage's polarity.
+chain stays in one clock domain. ASAP7's scan flip-flops have only an inverting output, so the data
+is inverted at every stage. The chain table written by the flow gives each stage's polarity.

@@ -2,8 +2,35 @@ DCU plan
 ========
 
 The DCU is one deconvolution slice of the inspection processor, hardened flat as the level
-``dcu`` on ASAP7 at 1.0 GHz, with eight fakeram_256x128 SRAMs. The ports and the behaviour seen
-at them are in the DCU interface note. This plan gives the implementation.
+``dcu`` on ASAP7 at 1.0 GHz. It holds about 50,000 standard cells and eight fakeram_256x128
+SRAMs. The ports and the behaviour seen at them are in the DCU interface note. This plan gives
+the implementation, its floorplan and its clocking.
+
+Samples enter on the west edge and are summed into 25 pixels per period. When a period closes,
+the sequencer issues its 16 beams, one per cycle. For each beam the four coefficient banks read
+the corners of the beam's grid cell, nine lanes interpolate the nine taps and multiply them by
+their pixels, and the beam sum adds the nine products. The packer collects the 16 results into
+one beat on the east edge. Tables load from the north edge into the shadow set of the banks
+while the active set is read.
+
+Lanes and throughput
+--------------------
+
+We build nine lanes (``LANES = 9``) with lane t fixed to tap t, so one beam completes every
+cycle and a period needs 144 / LANES = 16 cycles of issue. An 8x period lasts at least 20 cycles
+at the maximum input rate, which leaves 4 cycles of margin. A 16x period lasts 40.
+
+Eight lanes would be a different machine. Tap 8 has no lane of its own, so the taps run in one
+flat order across beams, each lane rotates through the nine taps (9:1), every bank word is held
+for a second cycle and the beam sum joins partial sums from two cycles. A period then takes 18
+cycles. We take eight lanes only if nine overshoot the planned size by more than half a lane's
+cells, and the eight-lane machine would then be reviewed before any design work.
+
+Lane decision
+~~~~~~~~~~~~~
+
+The cell count of the first synthesis at nine lanes decides the lane count. The count and the
+decision are recorded in the runs table.
 
 Units and internal interfaces
 -----------------------------
@@ -98,3 +125,404 @@ Flags
    One-cycle event pulses, to ``dcu_config``: ``overrun_event`` and ``short_period_event``
    (input stage and sequencer), ``table_late_event`` and ``table_error_event`` (loader),
    ``overflow_event`` (packer).
+
+Pipeline and latency
+--------------------
+
+Edge 0 is the rising ``clk`` edge at which the input register samples a period's last beat.
+Beam b is issued at I = b + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - input register samples the last beat
+   * - 1
+     - final accumulate, pixel buffer and context slot loaded, beam 0 issued (I = 1)
+   * - 1 to 16
+     - beams 0 to 15 issued, one per cycle
+   * - I+1
+     - SRAM read (address sampled), pixel gathered by the lanes
+   * - I+2
+     - set mux and corner swap into the bank capture registers
+   * - I+3
+     - transport register at the lanes
+   * - I+4
+     - x interpolation
+   * - I+5
+     - y interpolation
+   * - I+6
+     - rounding to 14 bits
+   * - I+7, I+8
+     - multiply
+   * - I+9, I+10
+     - beam sum
+   * - I+11
+     - round and saturate into the packer slot
+   * - 27
+     - beam 15 (I = 16) completes the beat, which is offered on ``m_valid``
+   * - 28
+     - beat taken with ``m_ready`` at 1
+
+This gives 28 cycles against the limit of 36. The spare 8 cycles are kept for stages that
+placement may ask for. A stage added later shifts the indices behind it and must keep beam 15's
+beat at or before edge 36.
+
+The lane group is busy for the 16 issue cycles and the 10 stages behind them, so about 26
+cycles per period. The next period's pixel buffer load (edge 21 at the maximum 8x rate) comes
+after beam 15 has gathered at edge 17, and its fractions come from the other context slot.
+
+Clocks, modes and constraints
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+The modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1). Each mode has an SDC
+file, which holds ``scan_en`` by case analysis. Setup is closed at SS (0.63 V, 100 C), and hold
+at SS and FF. Uncertainty is 30 ps for setup and 8 ps for hold on both clocks. Cells and nets
+are derated by 5% early and late. The SRAMs have only a typical view (0.7 V, 25 C), so they are
+derated by 10% and SRAM path figures at SS or FF are estimates.
+
+Port delays count from the mean clock arrival at the port registers. Inputs are driven by
+BUFx2_ASAP7_75t_R. Outputs carry 4 fF, and ``t_ready`` carries 10 fF because the DMA sits across
+the die.
+
+.. list-table:: Port budgets (delay outside the block)
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - budget
+   * - ``s_``
+     - ``func``
+     - 450 ps
+   * - ``t_``
+     - ``func``
+     - 550 ps
+   * - ``m_``
+     - ``func``
+     - 400 ps
+   * - ``ring_``
+     - ``func``, ``shift``
+     - 4 ns
+   * - ``scan_`` and the other ports
+     - ``shift``
+     - 4 ns (40% of the period)
+   * - other ports
+     - ``func``
+     - 50% of the period
+
+.. list-table:: Clock domain crossings
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+     - scheme
+   * - ``ring_clk``
+     - ``clk``
+     - update request
+     - two-flop synchroniser
+   * - ``ring_clk``
+     - ``clk``
+     - configuration, chain bits [730:8]
+     - held by the ring, copied under the synchronised request
+   * - ``clk``
+     - ``ring_clk``
+     - acknowledge, flags [4:0], active set and its valid bit
+     - one synchroniser per bit (slow levels)
+   * - ``rst_n``, ``ring_rst_n``
+     - ``clk``, ``ring_clk``
+     - resets
+     - reset synchroniser and two retiming flops
+
+Every crossing and both reset inputs are bounded by ``set_max_delay -ignore_clock_latency`` of
+at most 1 ns, with ``set_false_path -hold``. We use no clock groups because they would remove
+the bound along with the check. The bound matters most for the configuration, whose 723 bits
+must settle at the copy registers before the request has passed its two synchroniser flops,
+which takes more than one ``clk`` period. Hold is false on these paths because the clocks have
+no phase relation and the data is either synchronised or held still while it is read.
+
+Resets
+~~~~~~
+
+Each reset port drives a reset synchroniser (DFFASRHQNx1, off the scan chains) that asserts as
+soon as the port falls and releases on the second edge of its clock after the port rises.
+Its output is retimed by two plain flops on the same clock, and only the retimed signal drives
+the synchronous resets, the first-level gate enables, ``t_ready`` and ``m_valid``. The ports and
+the logic therefore enter and leave reset together on a clock edge. The core is in reset from
+the second ``clk`` edge after ``rst_n`` falls.
+
+An earlier scheme gated ``t_ready`` and ``m_valid`` directly by the synchroniser's asynchronous
+output. It was dropped because the handshake outputs then changed between clock edges and a
+gate enable could glitch (finding S1 of the DCU design review).
+
+Clock gating
+------------
+
+First-level gates sit next to the clock root, one for each unit group:
+
+- input stage and integrator, enabled straight from ``s_valid`` and the beat pipeline
+- sequencer datapath, bank capture registers, lanes and beam sum, enabled by the issue
+  pipeline's valid bits
+- packer
+- table loader
+- configuration
+- each SRAM (eight gates)
+- the ring chain, on ``ring_clk``
+
+Every enable includes its domain's reset, so a synchronous reset acts while a group is idle. The
+second level comes from Yosys ``clockgate`` on register enables. Each lane and beam-sum stage
+register is enabled by the valid bit of its stage, so at 16x each stage is clocked for 16 of 40
+cycles. The multipliers and interpolators take their operands from gated registers and see no
+toggles while idle.
+
+The only ungated flops are the synchronisers, the reset synchronisers with their retiming flops
+and the valid bits that drive gate enables. They are under 5% of all flops, and at least 95% of
+flops sit behind a gate.
+
+Note that the input group's enable comes from the ``s_valid`` port with 450 ps already spent
+outside. Its gate must be placed near the west edge, next to the ``s_`` pins.
+
+Power budget
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - stimulus
+     - limit (share of full-load standard-cell power)
+   * - full load
+     - 8x at the maximum input rate
+     - 100%
+   * - half load
+     - 16x at the maximum input rate
+     - at most 60%
+   * - idle
+     - stream stopped, slice enabled, clock running
+     - at most 12%
+
+We split full-load power (100) into shares:
+
+- idle power, paid at all three loads (leakage, the root of the tree, synchronisers, ungated
+  valid bits)
+- input register and integrator active power, the same at both loads because the sample rate is
+  the same
+- T, the lane group's first-level tree, which is open for the whole period at 8x and for about
+  26 of 40 cycles (65%) at 16x
+- the rest, which runs once per period and halves at 16x
+
+Half load is then::
+
+   idle + input + (100 - idle - input - T) / 2 + 0.65 T  =  50 + (idle + input) / 2 + 0.15 T
+
+so the 60% limit holds only if idle + input is at most 20 - 0.3 T. With idle at 12% and the
+input stage and integrator at 15%, half load is 12 + 15 + 73 / 2 = 63.5% (before T), which
+misses. With idle at its limit, the input stage and integrator may take at most 8% of full load,
+less 0.3 T.
+
+The check is made on the synthesised netlist and then on the final one, each load with the
+activity of its testbench run.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The fakeram_256x128 macro is 16.72 x 84.0 um (1,404.5 um2) with all its pins on one edge on M4.
+The core area is::
+
+   (A_cells + 8 x 1,404.5 um2) / 0.53  =  (5,000 + 11,236) / 0.53  =  30,634 um2
+
+for about 5,000 um2 of cells. At a width to height ratio of 1.3 the height is
+sqrt(30,634 / 1.3) = 153.5 um and the width 199.6 um. Cells then fill 26% of the 19,398 um2
+left beside the SRAMs. The outline is recomputed from the first placement's cell area, with the
+scan flops in, and is fixed at RTL freeze.
+
+SRAM row
+~~~~~~~~
+
+The eight SRAMs form one row along the north edge, flush with the core, in four pairs. Pair k is
+bank k. Its set-A SRAM is mirrored (MY, pins east) and its set-B SRAM is unmirrored (R0, pins
+west), so both face one shared channel of about 12 um. The pairs stand back to back::
+
+   4 x (2 x 16.72 + 12)  =  181.8 um
+
+This leaves 17.8 um of the 199.6 um width, 8.9 um at each end. Below the row the logic band is
+153.5 - 84.0 = 69.5 um high.
+
+The read data pins lie on the lower 37 um of the pin edge, the write data from 39 to 76 um and
+the address and controls above them. The set mux and capture register of bank k are placed at
+the foot of channel k, next to the read data. Note that the SRAM ``clk`` pin is at the top of the
+edge, so each SRAM's gated clock runs the length of its channel.
+
+.. list-table:: Nets in one channel
+   :header-rows: 1
+
+   * - nets
+     - count
+   * - read data, the 108 used bits of each SRAM
+     - 216
+   * - write data, one net to both SRAMs
+     - 128
+   * - address, one bus for each SRAM
+     - 16
+   * - write and chip enables
+     - 4
+   * - gated clocks
+     - 2
+   * - total
+     - 366
+
+A 12 um channel holds 333 vertical tracks on M3 and 250 on M5. The M5 straps (a VDD and VSS pair
+every 2.16 um) take about 42, which leaves about 540 for 366 nets (68%).
+
+Logic band
+~~~~~~~~~~
+
+The band runs west to east with the data:
+
+- input stage, integrator and position at the west edge, with the sequencer next to them
+- the nine lanes under the SRAM row in lane order, about 20 um of width each
+- beam sum and packer at the east edge
+- table loader and ring at the top of the band, below the ``t_`` and ``ring_`` pins
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - west
+     - ``s_``
+     - 326
+     - M4, M6
+   * - east
+     - ``m_``
+     - 258
+     - M4, M6
+   * - north
+     - ``t_``, ``ring_``
+     - 138
+     - M5, M7, over the SRAMs
+   * - south
+     - ``clk``, ``rst_n``, ``scan_``
+     - 67
+     - M5, M7
+
+The SRAMs block only M1 to M4, so the north pins route down over them on M5 and M7.
+
+Routing layers and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M2 to M7. The grid is built from:
+
+- M1 and M2 rails along the rows
+- M5 (vertical) and M6 (horizontal) straps, which also reach the SRAMs' M4 power pins
+- coarse M7 (vertical) straps that join M6 to M8, because M6 and M8 are both horizontal
+- M8 and M9 straps, with the block's power pins on M9
+
+The via arrays from M6 upwards use the kit's cut pitches.
+
+Static IR drop must stay within 3% of the supply on each rail, with 4 mW taken for each SRAM. At
+0.63 V the SRAM row draws 8 x 4 mW / 0.63 V = 50.8 mA per rail (6.35 mA per SRAM), against 0.03
+x 630 mV = 18.9 mV. That is an effective resistance of at most 0.37 ohm from the M9 pins to the
+SRAM pins, before any standard-cell current. The drop check of sign-off runs at the typical
+supply (0.7 V), where the same power is 45.7 mA against 21.0 mV, so we size the grid for 0.63 V.
+
+Scan
+----
+
+- full scan with SDFH flops, which have only a QN output, so the chains invert
+- 32 chains of at most 400 flops (room for 12,800), each in one clock domain, so no lockup latch
+  is needed
+- the ring's flops on separate chains (its 731-bit chain and control need two)
+- stitched by placement after global placement
+- synchronisers and reset synchronisers off the chains
+- clock gates are ICG cells with SE from ``scan_en``, so the gates are open in shift
+- the scan ports are in the RTL, with ``scan_out`` tied low until stitching
+
+Verification
+------------
+
+The reference model in ``model/`` is bit exact to the arithmetic of the DCU interface note. The
+self-checking testbench checks every output beat against it.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - stimulus and checks
+     - covers
+   * - ``workload``
+     - 8x at the maximum rate with periods closing exactly 20 cycles apart, every beat against
+       the model, ``FIGURE pixel_cycles`` and ``FIGURE latency_cycles``, full-load activity
+     - R1, R3
+   * - ``halfload``
+     - 16x at the maximum rate, latency, half-load activity
+     - R3, R4
+   * - ``idle``
+     - stream stopped with the slice enabled, idle activity
+     - idle power limit
+   * - ``table_swap``
+     - tables loaded during the scan, swap and ``t_ready`` drain, one late table and the late
+       count realigning later fields
+     - S2
+   * - ``backpressure``
+     - ``m_ready`` held low until both buffers fill, order, whole-period drop, ``overflow``
+     - R3
+   * - ``core_reset``
+     - core reset alone in mid-traffic with ``t_valid`` and ``m_ready`` at 1, then with all
+       inputs idle during reset, an access in the first cycle after release, ``s_start`` while
+       disabled after the reset
+     - R2, R8, S1, S3
+   * - ``ring_reset``
+     - ring reset alone during a request and during a shift, chain data kept, an access in the
+       first cycle after release
+     - reset of the ring alone
+   * - ``ring``
+     - update with a shift exactly four cycles later, a shift one cycle early (``ring_busy``),
+       capture, an update during a core reset
+     - R7
+   * - ``table_errors``
+     - early and missing ``t_last``, a field start inside a period, ``s_start`` while disabled
+     - S2, S3
+   * - ``overrate``
+     - one period above the legal rate, the earlier beat exact, the later period dropped with
+       ``overrun``
+     - R1
+   * - ``random``
+     - random traffic, tables, stalls and ring commands against the model
+     - interactions between the above
+
+Only runs that hold ``m_ready`` at 1 print latency. Short scripts in the project cover what
+sign-off does not measure:
+
+- a scan shift simulation through all 32 chains, with each stage's polarity from the chain table
+- a four-state Icarus run with all inputs idle during reset, in which no control output is
+  unknown after reset
+- the idle and half-load power ratios
+- the share of flops behind clock gates (at least 95%)
+- the SLVT share (at most 32% of cells)
+- chain lengths and clock domains
+- placed cells against the estimate of 50,000
+- utilisation
+
+Sign-off is the installed ``signoff`` command, run on the configuration for ``dcu`` in
+``signoff/``.
