@@ -111,8 +111,9 @@ Table writes, loader to banks
    ``write_data[127:0]``. The loader never writes a set that a period in flight reads.
 
 Lane pipeline
-   Gather at I+1, pixel carried to the transport register at I+3 with the capture data, x
-   interpolation at I+4, y interpolation at I+5, rounding at I+6, multiply at I+7 and I+8.
+   Gather at I+1, pixel carried to the transport register at I+3 with the capture data, the
+   corner differences and the beam's fractions, x interpolation at I+4, the difference b - a at
+   I+5, y interpolation with the rounding constant at I+6, multiply at I+7 and I+8.
    Outputs ``product_valid``, ``product_beam[3:0]`` and ``product[29:0]`` at I+8. Every stage
    register is enabled by its own stage's valid bit.
 
@@ -148,13 +149,14 @@ Beam b is issued at I = b + 1.
    * - I+2
      - set mux and corner swap into the bank capture registers
    * - I+3
-     - transport register at the lanes
+     - transport register at the lanes, with c10 - c00, c11 - c01 and the fractions of the
+       beam's context slot
    * - I+4
-     - x interpolation
+     - x interpolation (13 x 6 multiply and add)
    * - I+5
-     - y interpolation
+     - difference b - a
    * - I+6
-     - rounding to 14 bits
+     - y interpolation with the rounding constant folded in, giving the 14-bit coefficient
    * - I+7, I+8
      - multiply
    * - I+9, I+10

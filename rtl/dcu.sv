@@ -227,6 +227,7 @@ module dcu #(
     .t_last            (t_last),
     .ready             (loader_ready),
     .field_start       (field_start),
+    .field_start_next  (s_valid & s_start),
     .period_open       (period_open),
     .period_set        (period_set),
     .issue_valid       (issue_valid),

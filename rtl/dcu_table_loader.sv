@@ -8,6 +8,7 @@ module dcu_table_loader (
   input  logic         t_last,
   output logic         ready,
   input  logic         field_start,
+  input  logic         field_start_next,  // s_valid and s_start at the ports
   input  logic         period_open,
   input  logic         period_set,
   input  logic         issue_valid,
@@ -114,18 +115,21 @@ module dcu_table_loader (
   end
 
   // READY
-  // Ready must already be low at the edge after beat 1,023 is taken, so t_valid is read here
-  // ahead of the port register. A table that then turns out late or broken costs two cycles.
+  // The beat taken at an edge is judged only at the next one, so ready falls at once when a
+  // beat 1,023 is taken that will make the set pending. A late count, a field start in the
+  // input register or at the ports now, or a missing t_last mean a discard, and ready stays 1.
   logic shadow_in_use;
   logic final_next;
-  logic final_taken;
+  logic final_pending;
+  logic done_pending;
 
   assign shadow_in_use = (period_open & (period_set != active_set)) | (issue_valid & (issue_set != active_set));
   assign final_next = ~discarding & (beat_valid ? ~beat_last & (beat_count == 10'd1022) : count_end);
-  assign final_taken = t_valid & ready & final_next;
+  assign final_pending = t_valid & ready & final_next & t_last & (late_count == 4'd0) & ~late_rise & ~(field_start_next & active_valid);
+  assign done_pending = table_done & ~late_fall;
 
   always_ff @(posedge clk) begin
-    ready <= reset ? 1'b1 : ~(table_pending | shadow_in_use | final_taken | table_done);
+    ready <= reset ? 1'b1 : ~(table_pending | shadow_in_use | final_pending | done_pending);
   end
 
   assign gate_enable = ready | beat_valid | write_valid | field_start;

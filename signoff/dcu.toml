@@ -1,0 +1,12 @@
+include = "signoff/dcu.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is stitched after placement"
