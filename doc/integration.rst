@@ -1,8 +1,8 @@
 DCU integration notes
 =====================
 
-The DCU is delivered as one flat hard macro, ``dcu``, on ASAP7. Its core is planned at about
-200 x 154 um, with the eight SRAMs in a row along the north edge, and the outline is fixed at RTL
+The DCU is delivered as one flat hard macro, ``dcu``, on ASAP7. Its core is 220.75 x 170.64 um in
+the current layout, with the eight SRAMs in a row along the north edge, and the outline is fixed at RTL
 freeze. It runs on ``clk`` at 1 GHz and on ``ring_clk`` for configuration. Its behaviour at the
 ports is given in the DCU interface note, and its floorplan and constraints in the DCU plan.
 

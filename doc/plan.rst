@@ -29,8 +29,13 @@ cells, and the eight-lane machine would then be reviewed before any design work.
 Lane decision
 ~~~~~~~~~~~~~
 
-The cell count of the first synthesis at nine lanes decides the lane count. The count and the
-decision are recorded in the runs table.
+The cell count of the first synthesis at nine lanes decides the lane count. That synthesis gave
+65,374 cells and the first placement 66,230, about 16,000 over the estimate, against half a lane
+of about 2,570 cells. We keep nine lanes. Eight lanes would drop one lane but add a 9:1 rotation
+of corner words, fractions and pixel in every lane, a held bank word and a two-cycle beam sum,
+so they would not come materially nearer the estimate. The overshoot is in the lane arithmetic
+(about 44,000 of the cells), and the placed-cell figure is tracked against the estimate as an
+open item. The runs record of the trial placement has the figures.
 
 Units and internal interfaces
 -----------------------------
@@ -355,6 +360,14 @@ for about 5,000 um2 of cells. At a width to height ratio of 1.3 the height is
 sqrt(30,634 / 1.3) = 153.5 um and the width 199.6 um. Cells then fill 26% of the 19,398 um2
 left beside the SRAMs. The outline is recomputed from the first placement's cell area, with the
 scan flops in, and is fixed at RTL freeze.
+
+The first synthesis gave 8,035 um2 of cells and 8,560 um2 with the scan flops, so the flow
+computes::
+
+   (8,560 + 11,236) / 0.53  =  37,350 um2,  sqrt(37,350 / 1.3) = 169.5 um
+
+which snaps to a core of 220.75 x 170.64 um (37,669 um2, start utilisation 52.55%). The SRAM row
+then leaves 39 um of the width, about 19.5 um at each end, and the logic band is 86.6 um high.
 
 SRAM row
 ~~~~~~~~
