@@ -519,6 +519,8 @@ module dcu_tb;
   } table_beat_t;
   table_beat_t dma_queue[$];
   logic dma_on;
+  logic hold_last_beat;   // t_last waits for the next field-start beat
+  int table_end_starts;
 
   int ready_mode;
   int ready_percent;
@@ -588,7 +590,7 @@ module dcu_tb;
 
     if (checks_on && driven_s_valid && driven_beat.start && table_taken
         && (driven_table_beat.last || load_count == TABLE_BEATS - 1))
-      fail("bench: a field start and the end of a table fall on one edge");
+      table_end_starts++;
 
     if (checks_on && driven_s_valid) begin
       if (core_resetting(edge_index)) begin
@@ -651,6 +653,10 @@ module dcu_tb;
     s_start = driven_s_valid && driven_beat.start;
 
     driven_t_valid = dma_on && dma_queue.size() > 0;
+    if (driven_t_valid && hold_last_beat && dma_queue[0].last) begin
+      driven_t_valid = driven_s_valid && driven_beat.start;
+      if (driven_t_valid) hold_last_beat = 1'b0;
+    end
     if (driven_t_valid) begin
       driven_table_beat = dma_queue[0];
       t_data = driven_table_beat.word;
@@ -1124,12 +1130,16 @@ module dcu_tb;
     for (int flag = OVERRUN; flag <= RING_BUSY; flag++) expect_status(status, flag, 1'b0);
   endtask
 
-  // Design review S2: a swap while the old field is in flight, and one late table.
+  // Design review S2: a swap while the old field is in flight, one late table, and a table that
+  // ends at the edge of a field start.
   task automatic run_table_swap();
     logic [730:0] image = random_config();
     image[16] = 1'b1;   // enable after one status read
     image[17] = 1'b0;
     image[18] = 1'b1;   // status_clear after one status read
+    image[32] = 1'b1;   // enable and status_clear after three status reads
+    image[33] = 1'b0;
+    image[34] = 1'b1;
     report_latency = 1'b1;
     load_first_table_and_config(image);
     push_random_table();
@@ -1157,6 +1167,38 @@ module dcu_tb;
     stop_stream();
     read_status(status);
     expect_status(status, TABLE_LATE, 1'b0);
+
+    // table 4 loads during field 3 and its last beat waits for the field 4 start
+    wait_pending("table 3");
+    hold_last_beat = 1'b1;
+    push_random_table();
+    stream_on = 1'b1;
+    request_start(1);
+    while (dma_queue.size() > 1) @(phase_event);
+
+    // That start finds no pending set, so field 4 keeps table 3 and table 4 is discarded.
+    request_start(1);
+    if (table_end_starts != 1) fail("bench: table 4 did not end at the edge of the field 4 start");
+    repeat (4) begin
+      if (!seen_t_ready) fail($sformatf("t_ready is 0 after edge %0d, a table ending at a field start is discarded", cycle));
+      @(phase_event);
+    end
+    push_random_table();
+    wait_cycles(100);
+    stop_stream();
+    read_status(status);
+    expect_status(status, TABLE_LATE, 1'b1);
+    ring_update_command();
+
+    // table 5 is used for field 5
+    wait_pending("table 5");
+    stream_on = 1'b1;
+    request_start(1);
+    wait_cycles(200);
+    stop_stream();
+    read_status(status);
+    expect_status(status, TABLE_LATE, 1'b0);
+    expect_status(status, ACTIVE_SET, 1'b0);
     print_latency();
   endtask
 
@@ -1590,6 +1632,8 @@ module dcu_tb;
     must_hold = 1'b0;
     held_data = '0;
     dma_on = 1'b0;
+    hold_last_beat = 1'b0;
+    table_end_starts = 0;
     ready_mode = READY_LOW;
     ready_percent = 100;
     stall_from = 0;
