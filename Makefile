@@ -96,7 +96,7 @@ ci-flow: $(B)/4_global_place.odb
 
 clean-flow:
 	rm -rf $(B)
--include route.mk
+include route.mk
 
 # TESTBENCH, COVERAGE AND MUTANTS
 test:

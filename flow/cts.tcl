@@ -8,48 +8,25 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# FIRST-LEVEL GATES
-# The gates on clk go in one cluster between the clk pin and the west edge, where
-# the s_ pins are, and the ring gate goes beside the ring_clk pin. Detailed
-# placement then legalises them.
-proc port_location {name} {
-    set box [[[ord::get_db_block] findBTerm $name] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set first_level {}
+# SRAM GATES
+# Each SRAM gate drives only its SRAM's clock pin (25 fF, at the top of the pin
+# channel). An ICGx1 a few microns away gave 400 to 630 ps of slew at SS, so the
+# gate is sized up and put beside the pin.
+set db [ord::get_db]
+set sram_gates {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match u_gate_*.u_icg $name] || [string match {gen_bank*.u_bank.u_gate_[ab].u_icg} $name]} {
-        lappend first_level $inst
-    }
-}
-set first_level [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $first_level]
-if {[llength $first_level] != 14} {
-    error "expected 14 first-level clock gates, found [llength $first_level]"
-}
-
-set core [$block getCoreArea]
-set row_height [expr {round(0.27 * $dbu)}]
-set site_width [expr {round(0.054 * $dbu)}]
-lassign [port_location clk] clock_x clock_y
-set cluster_x [expr {max([$core xMin] + 2 * $dbu, $clock_x - 10 * $dbu)}]
-set cluster_y [expr {[$core yMin] + 2 * $row_height}]
-set slot 0
-foreach inst $first_level {
-    set name [$inst getName]
-    if {$name eq "u_gate_ring.u_icg"} {
-        lassign [port_location ring_clk] x y
-        set x [expr {min($x, [$core xMin] + 10 * $dbu)}]
-        set y [expr {[$core yMax] - 4 * $row_height}]
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set gate [$block findInst [regsub {u_sram_([ab])\.u_macro$} [$inst getName] {u_gate_\1.u_icg}]]
+    $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_R]
+    set box [[$inst findITerm clk] getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set x [expr {[$box xMax] + $dbu}]
     } else {
-        set x [expr {$cluster_x + ($slot % 5) * 40 * $site_width}]
-        set y [expr {$cluster_y + ($slot / 5) * 2 * $row_height}]
-        incr slot
+        set x [expr {[$box xMin] - $dbu - [[$gate getMaster] getWidth]}]
     }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    puts [format "%-36s placed at %.2f %.2f" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    $gate setLocation $x [expr {[$box yMin] - 2 * $dbu}]
+    $gate setPlacementStatus PLACED
+    dict set sram_gates [$inst getName] [$gate getName]
 }
 detailed_placement
 
@@ -73,28 +50,78 @@ set ::clock_tree_built 1
 read_constraints $flow_dir/dcu_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 \
+    > $build/reports/6_cts_before_repair_paths.txt
+puts [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps (fast)" \
+    [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 
 # SRAM CLOCKS
-# Each SRAM sits alone behind its own gate near the root, so the tree builder
-# clocks it well ahead of the flops that feed it. Delay buffers go in front of
-# each SRAM clock pin until it is within 20 ps of the mean register arrival at SS.
+# The SRAM gates are sinks at the first level of the tree. Should the tree
+# builder's balancing leave one more than 20 ps ahead of the mean register
+# arrival at SS, delay buffers go in front of its clock pin, which also gives the
+# gate's enable that time back.
 set mean_arrival [mean_clock_arrival clk slow]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-    set pin_name "[$inst getName]/clk"
-    for {set count 0} {$count < 12} {incr count} {
-        set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
+dict for {sram gate} $sram_gates {
+    set inserted 0
+    for {set round 0} {$round < 5} {incr round} {
+        set vertex [lindex [[get_pins $sram/clk] vertices] 0]
         set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
-        if {$arrival > $mean_arrival - 20} break
-        set clock_pin [$inst findITerm clk]
-        set box [$clock_pin getBBox]
-        set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-        set y [expr {double([$box yMin]) / $dbu}]
-        set x [expr {[$inst getOrient] eq "MY" ? $x + 2 : $x - 2}]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin_name] -location [list $x $y]
+        set count [expr {int(($mean_arrival - 10 - $arrival) / 30)}]
+        if {$arrival > $mean_arrival - 20 || $count < 1} break
+        lassign [[$block findInst $gate] getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 1.0}]]
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $gate/CLK] \
+                -buffer_name sram_clock_delay -net_name sram_clock_delay -location $location
+        }
+        incr inserted $count
         estimate_parasitics -placement
     }
-    puts [format "%-40s clock arrival %.1f ps, mean %.1f ps, %d buffers" $pin_name $arrival $mean_arrival $count]
+    puts [format "%-40s clock arrival %.1f ps, mean %.1f ps, %d buffers" $sram $arrival $mean_arrival $inserted]
+}
+
+# UNGATED REGISTERS
+# The tree builder holds back the ungated registers (synchronisers, reset
+# synchronisers and the valid bits that drive gate enables) through a chain of
+# about 18 delay buffers, which left them 60 ps after the mean arrival at SS.
+# Many of them are on port paths, so buffers come out of that chain, nearest the
+# registers first, until they are within 10 ps of the mean.
+set reference [[$block findInst u_core_reset_sync.u_stage_first] findITerm CLK]
+for {set removed 0} {$removed < 6} {incr removed} {
+    set mean_arrival [mean_clock_arrival clk slow]
+    set vertex [lindex [[get_pins u_core_reset_sync.u_stage_first/CLK] vertices] 0]
+    set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
+    if {$arrival < $mean_arrival + 10} break
+    set net [$reference getNet]
+    set delay_buffer ""
+    while {$delay_buffer eq ""} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "no delay buffer ahead of u_core_reset_sync.u_stage_first"
+        }
+        if {[string match delaybuf_* [$driver getName]]} {
+            set delay_buffer $driver
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    set input_net [[$delay_buffer findITerm A] getNet]
+    set output_net [[$delay_buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $delay_buffer} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    puts "removed [$delay_buffer getName]: ungated registers at [format %.1f $arrival] ps, mean [format %.1f $mean_arrival] ps"
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
 }
 detailed_placement
 estimate_parasitics -placement

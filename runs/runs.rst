@@ -29,3 +29,53 @@ is an estimate.
      - not routed
      - 8,751
      - 01-trial-placement.rst
+   * - 02 gates at the root
+     - 05deef2 and working tree
+     - clock tree, stopped in setup repair
+     - -868 (before repair)
+     - -4,792
+     - not reached
+     - not routed
+     - not routed
+     - not measured
+     - 02-gates-at-root.rst
+   * - 03 gates as placed
+     - 05deef2 and working tree
+     - global route, stopped at fill
+     - -24.6 (global route, before repair)
+     - -485
+     - +14.8 (tree)
+     - 0
+     - not routed
+     - not measured
+     - 03-sram-clock-slew.rst
+   * - 04 SRAM gates at ICGx5
+     - 05deef2 and working tree
+     - global route, stopped at detailed route
+     - +5.1 (global route)
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - not measured
+     - 04-ungated-registers.rst
+   * - 05 route
+     - 05deef2 and working tree
+     - GDS
+     - -18.0 (extracted)
+     - -37.4
+     - -4.4
+     - 0
+     - 0
+     - 21,048 with the SRAMs
+     - 05-route.rst
+   * - 06 repair after route
+     - 05deef2 and working tree
+     - detailed route, stopped
+     - +13.1 (placement only)
+     - 0
+     - +5.2
+     - not measured
+     - over 1,000,000 in the first iteration
+     - not measured
+     - 06-repair-after-route.rst

@@ -1,0 +1,59 @@
+.PHONY: cts route finish views gds signoff
+
+# CLOCK TREE
+cts: $(B)/6_cts.odb
+
+$(B)/cts.stamp: $(B)/5_place.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/cts.tcl flow/dcu_func.sdc $<
+
+$(B)/6_cts.odb: $(B)/cts.stamp
+	$(call stage,6_cts,$(OPENROAD) flow/cts.tcl)
+
+# ROUTING
+route: $(B)/7_route.odb
+
+$(B)/route.stamp: $(B)/6_cts.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/route.tcl flow/dcu_func.sdc $<
+
+$(B)/7_route.odb: $(B)/route.stamp
+	$(call stage,7_route,$(OPENROAD) flow/route.tcl)
+
+# FINAL DATABASE AND GDS
+finish: $(B)/8_final.gds
+
+$(B)/finish.stamp: $(B)/7_route.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/finish.tcl flow/stream_gds.py flow/dcu_func.sdc $<
+
+$(B)/8_final.gds: $(B)/finish.stamp
+	$(call stage,8_final,$(OPENROAD) flow/finish.tcl)
+	$(call stage,8_gds,klayout -zz -r flow/stream_gds.py -rd def_file=$(B)/8_final.def -rd gds_file=$@)
+
+gds: $(B)/8_final.gds
+
+# HAND-OFF VIEWS
+# Each Liberty corner is written in a session of its own.
+views: $(B)/views/dcu.lef $(B)/views/dcu_shift.sdc $(B)/views/dcu_ss.lib $(B)/views/dcu_ff.lib
+
+$(B)/views.stamp: $(B)/8_final.gds FORCE
+	@$(STAMP) $@ $(COMMON) flow/views.tcl flow/dcu_func.sdc flow/dcu_shift.sdc $(B)/8_final.odb
+
+$(B)/views/dcu.lef: $(B)/views.stamp
+	$(call stage,views_lef,VIEW=lef_func $(OPENROAD) flow/views.tcl)
+
+$(B)/views/dcu_shift.sdc: $(B)/views.stamp
+	$(call stage,views_shift,VIEW=sdc_shift $(OPENROAD) flow/views.tcl)
+
+$(B)/views/dcu_ss.lib: $(B)/views.stamp
+	$(call stage,views_ss,VIEW=lib_slow $(OPENROAD) flow/views.tcl)
+
+$(B)/views/dcu_ff.lib: $(B)/views.stamp
+	$(call stage,views_ff,VIEW=lib_fast $(OPENROAD) flow/views.tcl)
+
+# SIGN-OFF
+# The project's own checks run even when sign-off fails, and the target then fails.
+# The checks' line is kept apart from the sign-off run, since make -n executes
+# every line that holds $(MAKE).
+signoff: views
+	-signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS); echo $$? > $(B)/signoff.status
+	@if [ -f checks.mk ]; then $(MAKE) --no-print-directory -f checks.mk checks CHECK_DATABASE=$(B)/8_final.odb; fi
+	@test "$$(cat $(B)/signoff.status)" = 0
