@@ -124,9 +124,8 @@ puts $table "chain\tdomain\tstage\tinstance\tpolarity"
 set index 0
 foreach chain $chains {
     lassign [lrange $chain 2 3] domain order
-    # odb keeps bus bits escaped, as in scan_in\[3\].
-    set scan_in [$block findBTerm [format {scan_in\[%d\]} $index]]
-    set scan_out [$block findBTerm [format {scan_out\[%d\]} $index]]
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
         error "scan port $index missing"
     }

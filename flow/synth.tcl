@@ -70,7 +70,6 @@ opt_clean -purge
 # FLATTEN AND FINISH
 flatten
 opt_clean -purge
-splitnets -ports
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 

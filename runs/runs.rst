@@ -30,7 +30,7 @@ is an estimate.
      - 8,751
      - 01-trial-placement.rst
    * - 02 gates at the root
-     - 05deef2 and working tree
+     - RTL b125810, stage scripts before 9f44eb6
      - clock tree, stopped in setup repair
      - -868 (before repair)
      - -4,792
@@ -40,7 +40,7 @@ is an estimate.
      - not measured
      - 02-gates-at-root.rst
    * - 03 gates as placed
-     - 05deef2 and working tree
+     - RTL b125810, stage scripts before 9f44eb6
      - global route, stopped at fill
      - -24.6 (global route, before repair)
      - -485
@@ -50,7 +50,7 @@ is an estimate.
      - not measured
      - 03-sram-clock-slew.rst
    * - 04 SRAM gates at ICGx5
-     - 05deef2 and working tree
+     - RTL b125810, stage scripts before 9f44eb6
      - global route, stopped at detailed route
      - +5.1 (global route)
      - 0
@@ -60,7 +60,7 @@ is an estimate.
      - not measured
      - 04-ungated-registers.rst
    * - 05 route
-     - 05deef2 and working tree
+     - 9f44eb6 (RTL b125810)
      - GDS
      - -18.0 (extracted)
      - -37.4
@@ -70,7 +70,7 @@ is an estimate.
      - 21,048 with the SRAMs
      - 05-route.rst
    * - 06 repair after route
-     - 05deef2 and working tree
+     - RTL b125810, stage scripts before 9f44eb6
      - detailed route, stopped
      - +13.1 (placement only)
      - 0
