@@ -79,3 +79,13 @@ is an estimate.
      - over 1,000,000 in the first iteration
      - not measured
      - 06-repair-after-route.rst
+   * - 07 bus ports kept
+     - d6c7710
+     - detailed placement
+     - +21.0
+     - 0
+     - +5.0
+     - not routed
+     - not routed
+     - 8,751
+     - 07-bus-ports.rst
