@@ -47,3 +47,13 @@ Not done
 The rebuilt layout was not taken through the clock tree and routing in this pass, so the routed
 figures of run 05, and its ``gatesim``, ``power`` and ``ir`` rows in ``signoff/pending``, still
 belong to the split-port netlist.
+
+Routed rebuild
+--------------
+
+``make BUILD_DIR=build/dcu2 finish`` then took the rebuilt netlist to GDS with the same scripts.
+The routed figures equal run 05's (setup -18.0 ps, hold -4.4 ps at FF, the same 65 slew pins),
+and ``signoff run --only gatesim,power,ir,slack,electrical,clocks,routing,parasitics`` on it
+(a configuration copy pointing at ``build/dcu2``) passed gate-level simulation of all eleven runs
+on both netlists, power (73.4 mW, of which 43.0 mW is the SRAMs' Liberty power, an estimate) and
+static IR drop (1.35%, 9.45 mV). Their rows left ``signoff/pending``.
