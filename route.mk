@@ -1,4 +1,4 @@
-.PHONY: cts route finish views gds signoff
+.PHONY: cts route eco finish views gds signoff
 
 # CLOCK TREE
 cts: $(B)/6_cts.odb
@@ -18,10 +18,21 @@ $(B)/route.stamp: $(B)/6_cts.odb FORCE
 $(B)/7_route.odb: $(B)/route.stamp
 	$(call stage,7_route,$(OPENROAD) flow/route.tcl)
 
+# ECO AFTER ROUTING
+# Clock leaf split, slew, setup and hold repair on the routed database, with only
+# the changed nets routed again.
+eco: $(B)/7_eco.odb
+
+$(B)/eco.stamp: $(B)/7_route.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/eco.tcl flow/dcu_func.sdc $<
+
+$(B)/7_eco.odb: $(B)/eco.stamp
+	$(call stage,7_eco,$(OPENROAD) flow/eco.tcl)
+
 # FINAL DATABASE AND GDS
 finish: $(B)/8_final.gds
 
-$(B)/finish.stamp: $(B)/7_route.odb FORCE
+$(B)/finish.stamp: $(B)/7_eco.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/finish.tcl flow/stream_gds.py flow/dcu_func.sdc $<
 
 $(B)/8_final.gds: $(B)/finish.stamp
@@ -55,5 +66,5 @@ $(B)/views/dcu_ff.lib: $(B)/views.stamp
 # every line that holds $(MAKE).
 signoff: views
 	-signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS); echo $$? > $(B)/signoff.status
-	@if [ -f checks.mk ]; then $(MAKE) --no-print-directory -f checks.mk checks CHECK_DATABASE=$(B)/8_final.odb; fi
+	@if [ -f checks.mk ]; then $(MAKE) --no-print-directory -f checks.mk checks CHECK_DATABASE=$(B)/8_final.odb CHECK_SPEF=$(B)/8_final.spef; fi
 	@test "$$(cat $(B)/signoff.status)" = 0

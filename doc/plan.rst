@@ -369,6 +369,32 @@ computes::
 which snaps to a core of 220.75 x 170.64 um (37,669 um2, start utilisation 52.55%). The SRAM row
 then leaves 39 um of the width, about 19.5 um at each end, and the logic band is 86.6 um high.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit b125810, the last commit that changed ``rtl/``. The outline that the
+flow derived from its synthesis is fixed from then on, and the floorplan check fails on any
+other die or core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 225.072
+     - 174.960
+     - 39,378.6
+   * - core, 2.16 um inside the die
+     - 220.752
+     - 170.640
+     - 37,669.1
+
+The aspect ratio is 1.29:1 and the start utilisation 52.55%. Any later change to the RTL needs a
+reason from a report, a review finding or a failing test, and is recorded with it in ``runs/``.
+
 SRAM row
 ~~~~~~~~
 

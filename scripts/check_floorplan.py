@@ -42,6 +42,19 @@ die = block.getDieArea()
 core = block.getCoreArea()
 print(f"database {database_path}")
 
+# FROZEN OUTLINE
+# The die and core were fixed at RTL freeze and no longer follow the cell area.
+DIE_UM = (225.072, 174.960)
+CORE_UM = (2.160, 2.160, 222.912, 172.800)
+die_um = (die.dx() / dbu, die.dy() / dbu)
+core_um = (core.xMin() / dbu, core.yMin() / dbu, core.xMax() / dbu, core.yMax() / dbu)
+check(die.xMin() == 0 and die.yMin() == 0 and all(abs(a - b) < 0.0005 for a, b in zip(die_um, DIE_UM)),
+      f"die is {die_um[0]:.3f} x {die_um[1]:.3f} um, frozen at {DIE_UM[0]:.3f} x {DIE_UM[1]:.3f} um")
+check(all(abs(a - b) < 0.0005 for a, b in zip(core_um, CORE_UM)),
+      f"core is {core_um}, frozen at {CORE_UM}")
+print(f"die {die_um[0]:.3f} x {die_um[1]:.3f} um ({die_um[0] * die_um[1]:,.1f} um2), "
+      f"core {core_um[2] - core_um[0]:.3f} x {core_um[3] - core_um[1]:.3f} um")
+
 # START UTILISATION
 # The floorplan report holds the figure from which the outline was sized.
 report = build / "reports" / "floorplan.txt"
