@@ -1,4 +1,4 @@
-.PHONY: cts route eco finish views gds signoff
+.PHONY: cts route eco finish views gds image-final signoff
 
 # CLOCK TREE
 cts: $(B)/6_cts.odb
@@ -24,7 +24,7 @@ $(B)/7_route.odb: $(B)/route.stamp
 eco: $(B)/7_eco.odb
 
 $(B)/eco.stamp: $(B)/7_route.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/eco.tcl flow/dcu_func.sdc $<
+	@$(STAMP) $@ $(COMMON) flow/eco.tcl flow/eco_reroute.tcl flow/dcu_func.sdc $<
 
 $(B)/7_eco.odb: $(B)/eco.stamp
 	$(call stage,7_eco,$(OPENROAD) flow/eco.tcl)
@@ -40,6 +40,15 @@ $(B)/8_final.gds: $(B)/finish.stamp
 	$(call stage,8_gds,klayout -zz -r flow/stream_gds.py -rd def_file=$(B)/8_final.def -rd gds_file=$@)
 
 gds: $(B)/8_final.gds
+
+# PICTURE OF THE ROUTED LAYOUT
+image-final: $(B)/reports/8_final.png
+
+$(B)/image_final.stamp: $(B)/8_final.gds FORCE
+	@$(STAMP) $@ flow/layout_image.py $(B)/8_final.def
+
+$(B)/reports/8_final.png: $(B)/image_final.stamp
+	$(call stage,image_final,klayout -zz -r flow/layout_image.py -rd def_file=$(B)/8_final.def -rd image=$@ -rd routed=1)
 
 # HAND-OFF VIEWS
 # Each Liberty corner is written in a session of its own.
@@ -64,7 +73,7 @@ $(B)/views/dcu_ff.lib: $(B)/views.stamp
 # The project's own checks run even when sign-off fails, and the target then fails.
 # The checks' line is kept apart from the sign-off run, since make -n executes
 # every line that holds $(MAKE).
-signoff: views
+signoff: views image-final
 	-signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS); echo $$? > $(B)/signoff.status
 	@if [ -f checks.mk ]; then $(MAKE) --no-print-directory -f checks.mk checks CHECK_DATABASE=$(B)/8_final.odb CHECK_SPEF=$(B)/8_final.spef; fi
 	@test "$$(cat $(B)/signoff.status)" = 0

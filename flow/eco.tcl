@@ -257,103 +257,48 @@ set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED ROUTE
 # The router can stop on a pin of an untouched net that lost its access point
-# (DRT-1231), or end with a few violations that its own iterations do not clear.
-# Routing the violating nets again gave the same 11 violations, so every net with
-# a pin on a cell within 2 um across or 1 um up or down of a violation loses its
-# wires too before the route is run again.
-proc find_net {block name} {
-    foreach candidate [list $name [string map {\\ ""} $name]] {
-        set net [$block findNet $candidate]
-        if {$net ne "NULL"} {
-            return $net
-        }
-    }
-    error "no net $name"
-}
-
-proc unroute {net reason} {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        puts "$reason: [$net getName] to route again"
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-
+# (DRT-1231). The nets of that pin's cell lose their wires and the route is run
+# once more.
 proc route_detailed {block report} {
     file delete -force $report
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
     set output [utl::teeStringEnd]
-    if {$failed} {
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {![llength $pins]} {
-            error "detailed_route failed: $message"
+    if {!$failed} {
+        set counts [regexp -all -inline {Number of violations = ([0-9]+)} $output]
+        if {![llength $counts]} {
+            error "detailed_route reported no violation count"
         }
-        foreach {line pin} $pins {
-            set name [file dirname $pin]
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ ""} $name]]
-            }
-            if {$inst eq "NULL"} {
-                error "detailed_route failed on $pin, which names no instance"
-            }
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL"} {
-                    unroute [$iterm getNet] "no access at $pin"
-                }
-            }
-        }
-        return 1
-    }
-    set counts [regexp -all -inline {Number of violations = ([0-9]+)} $output]
-    if {![llength $counts]} {
-        error "detailed_route reported no violation count"
-    }
-    if {[lindex $counts end] == 0} {
+        set ::violations [lindex $counts end]
         return 0
     }
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set nets {}
-    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-            set net [find_net $block $name]
-            dict set nets [$net getName] $net
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![llength $pins]} {
+        error "detailed_route failed: $message"
+    }
+    foreach {line pin} $pins {
+        set name [file dirname $pin]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $name]]
         }
-    }
-    set dbu [$block getDefUnits]
-    set boxes [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text]
-    if {![llength $boxes]} {
-        error "[lindex $counts end] router violations, none with a place in $report"
-    }
-    foreach {match x_low y_low x_high y_high} $boxes {
-        set left [expr {int(($x_low - 2.0) * $dbu)}]
-        set bottom [expr {int(($y_low - 1.0) * $dbu)}]
-        set right [expr {int(($x_high + 2.0) * $dbu)}]
-        set top [expr {int(($y_high + 1.0) * $dbu)}]
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock]} continue
-            set box [$inst getBBox]
-            if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL"} {
-                    dict set nets [$net getName] $net
-                }
+        if {$inst eq "NULL"} {
+            error "detailed_route failed on $pin, which names no instance"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                puts "no access at $pin: [$net getName] to route again"
+                odb::dbWire_destroy [$net getWire]
             }
         }
     }
-    dict for {name net} $nets {
-        unroute $net "near a router violation"
-    }
-    return [dict size $nets]
+    return 1
 }
 
-set attempts 0
-while {[route_detailed $block $build/reports/7_eco_drc.rpt]} {
-    if {[incr attempts] > 3} {
-        error "detailed_route still fails after $attempts attempts, see $build/reports/7_eco_drc.rpt"
+if {[route_detailed $block $build/reports/7_eco_drc.rpt]} {
+    if {[route_detailed $block $build/reports/7_eco_drc.rpt]} {
+        error "detailed_route found pins without access twice"
     }
 }
 
@@ -369,17 +314,19 @@ check_placement
 global_connect
 write_db $build/7_eco.odb
 
-# TIMING AFTER ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_eco.spef
-read_spef -corner slow $build/7_eco.spef
-read_spef -corner fast $build/7_eco.spef
-set handle [open $report a]
-puts $handle [timing_summary "after ECO, routed parasitics"]
-close $handle
-report_checks -path_delay max -corner slow -group_path_count 10 \
-    -fields {slew cap fanout input_pins} -digits 1 > $build/reports/7_eco_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 10 \
-    -fields {slew cap fanout input_pins} -digits 1 > $build/reports/7_eco_hold_paths.txt
-puts [exec cat $report]
+# ROUTER VIOLATIONS
+# A few violations can outlast every iteration of the router. Routing them again
+# in the same session gave the same 11 violations, while a session of its own
+# that also routes the neighbouring nets cleared them.
+set reroutes 0
+while {$violations > 0} {
+    if {[incr reroutes] > 2} {
+        error "$violations router violations after $reroutes routes in a session of their own"
+    }
+    puts "$violations router violations: routing again in a session of its own"
+    exec openroad -no_init -exit $flow_dir/eco_reroute.tcl >@ stdout 2>@ stderr
+    set handle [open $build/reports/7_eco_violations.txt]
+    set violations [string trim [read $handle]]
+    close $handle
+}
+puts "ECO routed with no router violation"

@@ -22,7 +22,8 @@ options.lefdef_config.lef_files = [
     os.path.join(platform, "lef", "fakeram_256x128.lef"),
 ]
 
-# def_file and image come from klayout -rd.
+# def_file and image come from klayout -rd, and routed=1 draws the signal wires.
+routed = globals().get("routed", "0") == "1"
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
@@ -30,11 +31,14 @@ view.max_hier()
 # Only cell outlines, blockages and signal pins are drawn. The supply grid hides
 # the placement otherwise.
 shown = {"OUTLINE": 0x2060c0, "BLOCKAGE": 0xe08020}
+if routed:
+    shown = {"M2": 0x3060c0, "M3": 0x30a060, "M4": 0xc08030,
+             "M5": 0xa040a0, "M6": 0x40a0a0, "M7": 0xc03030}
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()
     name = properties.source_name
-    pin = name.endswith(".PIN") and name != "M9.PIN"
+    pin = name.endswith(".PIN") and name != "M9.PIN" and not routed
     properties.visible = name in shown or pin
     if name in shown:
         properties.fill_color = shown[name]
