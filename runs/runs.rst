@@ -89,3 +89,23 @@ is an estimate.
      - not routed
      - 8,751
      - 07-bus-ports.rst
+   * - 08 ECO after routing
+     - 6957a7a
+     - GDS
+     - +16.9 (sign-off, SS)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 9,650 cells, 21,052 with the SRAMs
+     - 08-eco.rst
+   * - 09 make signoff from a clean checkout
+     - 6957a7a (pending and checks fix after it)
+     - GDS, whole sign-off run
+     - +16.9
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 9,650 cells, 75,869 placed cells
+     - 08-eco.rst; runs/signoff.csv

@@ -69,18 +69,26 @@ def simulation_netlist(source, folder):
         raise CheckError(f"{written} does not hold exactly one module dcu")
 
     ports = collections.OrderedDict()
-    for direction, name, index in re.findall(r"^\s*(input|output)\s+\\?([A-Za-z_]\w*)(?:\[(\d+)\])?\s*;", text, re.M):
+    buses = {}
+    pattern = r"^\s*(input|output)\s+(?:\[(\d+):0\]\s+)?\\?([A-Za-z_]\w*)(?:\[(\d+)\])?\s*;"
+    for direction, msb, name, index in re.findall(pattern, text, re.M):
         entry = ports.setdefault(name, [direction, []])
+        if msb:
+            buses[name] = int(msb)
         if index:
             entry[1].append(int(index))
     if "scan_out" not in ports or "clk" not in ports:
         raise CheckError(f"{written} has no scan_out or clk port")
 
-    # OpenROAD writes every port bit as a port of its own, so a wrapper gives the
-    # bench the RTL's buses.
+    # A netlist that writes every port bit as a port of its own gets a wrapper that
+    # gives the bench the RTL's buses.
     declarations = []
     connections = []
     for name, (direction, bits) in ports.items():
+        if name in buses:
+            declarations.append(f"  {direction} [{buses[name]}:0] {name}")
+            connections.append(f"    .{name} ({name})")
+            continue
         if bits and sorted(bits) != list(range(len(bits))):
             raise CheckError(f"port {name} has gaps in its bits")
         width = f"[{len(bits) - 1}:0] " if bits else ""
