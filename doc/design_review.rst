@@ -54,7 +54,8 @@ First review
        and integrator at 10% of full load, half load comes to about 62%.
      - medium
      - Every lane and beam-sum stage register is enabled by the valid bit of its stage. The
-       input stage and integrator are budgeted below 20% of full load (tightened by S4).
+       input stage and integrator are budgeted below 20% of full load (tightened by S4). After
+       run 09 missed by 0.1 points, the lane group's gate was split in two at the multiply.
      - ``halfload`` and the power-ratio script on the final netlist
    * - R5. Eight lanes do not fit the nine-lane structure
      - With lane t fixed to tap t and one beam per cycle, eight lanes leave tap 8 without a
@@ -155,4 +156,5 @@ Second review
      - Idle power plus the input and integrator active power must stay within 20% of full
        load, less the lane group's tree allowance. This is checked on the synthesised netlist
        with testbench activity.
-     - the power-ratio script, which has not been run yet
+     - the power-ratio script on the final netlist, which reports idle plus input power
+       (13.9% at SS in run 09)

@@ -46,12 +46,14 @@ module dcu #(
   // CLOCK GATES
   logic input_clk;
   logic datapath_clk;
+  logic product_clk;
   logic packer_clk;
   logic loader_clk;
   logic config_clk;
   logic ring_gated_clk;
   logic input_gate_enable;
   logic datapath_gate_enable;
+  logic product_gate_enable;
   logic packer_gate_enable;
   logic loader_gate_enable;
   logic config_gate_enable;
@@ -69,6 +71,13 @@ module dcu #(
     .enable      (core_reset | datapath_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
+  );
+
+  dcu_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (core_reset | product_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
   );
 
   dcu_clock_gate u_gate_packer (
@@ -184,28 +193,29 @@ module dcu #(
   dcu_sequencer #(
     .LANES (LANES)
   ) u_sequencer (
-    .clk              (clk),
-    .datapath_clk     (datapath_clk),
-    .reset            (core_reset),
-    .period_close     (period_close),
-    .period_set       (period_set),
-    .cell_x           (cell_x),
-    .cell_y           (cell_y),
-    .fraction_x       (fraction_x),
-    .fraction_y       (fraction_y),
-    .tap_select       (tap_select),
-    .issue_start      (issue_start),
-    .issue_valid      (issue_valid),
-    .issue_beam       (issue_beam),
-    .issue_tag        (issue_tag),
-    .issue_set        (issue_set),
-    .issue_cell_x     (issue_cell_x),
-    .issue_cell_y     (issue_cell_y),
-    .issue_tap_select (issue_tap_select),
-    .context_fx       (context_fx),
-    .context_fy       (context_fy),
-    .overrun_event    (overrun_event),
-    .gate_enable      (datapath_gate_enable)
+    .clk                 (clk),
+    .datapath_clk        (datapath_clk),
+    .reset               (core_reset),
+    .period_close        (period_close),
+    .period_set          (period_set),
+    .cell_x              (cell_x),
+    .cell_y              (cell_y),
+    .fraction_x          (fraction_x),
+    .fraction_y          (fraction_y),
+    .tap_select          (tap_select),
+    .issue_start         (issue_start),
+    .issue_valid         (issue_valid),
+    .issue_beam          (issue_beam),
+    .issue_tag           (issue_tag),
+    .issue_set           (issue_set),
+    .issue_cell_x        (issue_cell_x),
+    .issue_cell_y        (issue_cell_y),
+    .issue_tap_select    (issue_tap_select),
+    .context_fx          (context_fx),
+    .context_fy          (context_fy),
+    .overrun_event       (overrun_event),
+    .gate_enable         (datapath_gate_enable),
+    .product_gate_enable (product_gate_enable)
   );
 
   // TABLE LOADER
@@ -283,6 +293,7 @@ module dcu #(
   for (genvar tap = 0; tap < LANES; tap++) begin : gen_lane
     dcu_lane u_lane (
       .clk              (datapath_clk),
+      .product_clk      (product_clk),
       .reset            (core_reset),
       .issue_valid      (issue_valid),
       .issue_beam       (issue_beam),
@@ -312,7 +323,7 @@ module dcu #(
   dcu_beam_sum #(
     .LANES (LANES)
   ) u_beam_sum (
-    .clk           (datapath_clk),
+    .clk           (product_clk),
     .reset         (core_reset),
     .product_valid (lane_product_valid[0]),
     .product_beam  (lane_product_beam[0]),

@@ -1,6 +1,7 @@
 // Datapath lane of one tap: pixel gather, bilinear coefficient interpolation and multiply.
 module dcu_lane (
   input  logic         clk,
+  input  logic         product_clk,
   input  logic         reset,
   input  logic         issue_valid,
   input  logic [3:0]   issue_beam,
@@ -159,11 +160,11 @@ module dcu_lane (
   assign weight_y = signed'({1'b0, slope_fy});
   assign rounded = signed'({slope_a, 6'd0}) + weight_y * slope_difference + 24'sd512;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     round_valid <= reset ? 1'b0 : slope_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (slope_valid) begin
       round_beam <= slope_beam;
       round_pixel <= slope_pixel;
@@ -182,11 +183,11 @@ module dcu_lane (
   assign pixel_low = signed'({1'b0, round_pixel[7:0]});
   assign pixel_high = signed'({1'b0, round_pixel[15:8]});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     partial_valid <= reset ? 1'b0 : round_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (round_valid) begin
       partial_beam <= round_beam;
       partial_low <= coefficient * pixel_low;
@@ -199,11 +200,11 @@ module dcu_lane (
 
   assign sum_product = signed'({partial_high, 8'd0}) + 30'(partial_low);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product_valid <= reset ? 1'b0 : partial_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (partial_valid) begin
       product_beam <= partial_beam;
       product <= sum_product;

@@ -23,12 +23,16 @@ module dcu_sequencer #(
   output logic [11:0]        context_fx,
   output logic [11:0]        context_fy,
   output logic               overrun_event,
-  output logic               gate_enable
+  output logic               gate_enable,
+  output logic               product_gate_enable
 );
 
-  // The datapath gate stays open for ten edges after the last issue, through the beam-sum
-  // stage that takes beam 15 and one edge more, so that this stage's valid bit returns to 0.
+  // A stage's gate stays open until the edge after its last stage takes beam 15, so that the
+  // stage's valid bit returns to 0. The datapath gate serves stages up to the y difference,
+  // five edges behind issue, and the product gate serves the coefficient register to the
+  // second beam-sum stage, six to ten edges behind issue.
   localparam int DRAIN = 10;
+  localparam int DATAPATH_STAGES = 5;
 
   // OVERRUN CHECK
   logic issue_busy;
@@ -38,14 +42,15 @@ module dcu_sequencer #(
   assign overrun_event = period_close & issue_busy;
 
   // ISSUE VALID AND DRAIN
-  logic [DRAIN-1:0] drain;  // ungated with issue_valid, drives the datapath gate
+  logic [DRAIN-1:0] drain;  // ungated with issue_valid, drives both datapath gates
 
   always_ff @(posedge clk) begin
     issue_valid <= reset ? 1'b0 : issue_start | issue_busy;
     drain <= reset ? '0 : {drain[DRAIN-2:0], issue_valid};
   end
 
-  assign gate_enable = issue_start | issue_valid | (|drain);
+  assign gate_enable = issue_start | issue_valid | (|drain[DATAPATH_STAGES-1:0]);
+  assign product_gate_enable = |drain[DRAIN-1:DATAPATH_STAGES-1];
 
   // TAP SELECT MUX
   logic [3:0]         next_beam;
