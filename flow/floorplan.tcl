@@ -96,24 +96,15 @@ foreach inst $rams {
 }
 
 # ROWS AND TAPS
-# Rows stop 1.08 um from the SRAMs and 0.54 um (two rows) below them. A strip
-# beside the SRAM row at a core edge that is narrower than 14 um would get
-# neither both supply straps nor taps, so its rows are removed before tapcell
-# cuts the rows around the macros.
-set strip_limit 14.0
+# Rows stop 1.08 um from the SRAMs and 0.54 um (two rows) below them. Level with
+# the SRAM row, rows span the row's width only. With rows in the strips beside it,
+# global placement pulled the address logic of every bank there, level with the
+# address pins at the top of the channels and up to 90 um from its SRAM.
 set row_right [expr {$row_left + $row_width}]
-set band_left $core_left
-set band_right $core_right
-if {$row_left - $core_left < $strip_limit} {
-    set band_left $row_left
-}
-if {$core_right - $row_right < $strip_limit} {
-    set band_right $row_right
-}
 set band_bottom [expr {round(($ram_bottom - 0.54) * $dbu)}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set skipped_sites [expr {round(($band_left - $core_left) * $dbu) / $site_width}]
-set band_sites [expr {round(($band_right - $band_left) * $dbu) / $site_width}]
+set skipped_sites [expr {round(($row_left - $core_left) * $dbu) / $site_width}]
+set band_sites [expr {round(($row_right - $row_left) * $dbu) / $site_width}]
 foreach row [$block getRows] {
     lassign [$row getOrigin] x y
     if {$y + [[$row getSite] getHeight] <= $band_bottom} {
@@ -129,9 +120,22 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # PIN CHANNELS
 # Each channel carries the 366 nets of its SRAM pair. A soft blockage keeps global
-# placement out, while repair can still put hold and drive buffers beside the pins.
+# placement out up to the top of the write data pins, while repair can still put
+# hold and drive buffers beside the pins. Above it the address, enable and clock
+# pins are few, and their logic is placed there, next to its pins.
+set data_top 0
+foreach mterm [$ram_master getMTerms] {
+    if {![string match wd_in* [$mterm getName]]} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set data_top [expr {max($data_top, [$box yMax])}]
+        }
+    }
+}
+set channel_open [expr {$ram_bottom + double($data_top) / $dbu + 1.0}]
 foreach box $channels {
-    create_blockage -region $box -soft
+    lassign $box x0 y0 x1 y1
+    create_blockage -region [list $x0 $y0 $x1 $channel_open] -soft
 }
 
 # PINS
@@ -144,7 +148,9 @@ proc port_names {pattern} {
 }
 set_io_pin_constraint -pin_names [port_names s_*] -region left:*
 set_io_pin_constraint -pin_names [port_names m_*] -region right:*
-set_io_pin_constraint -pin_names [concat [port_names t_*] [port_names ring_*]] -region top:*
+# The north pins stay above the SRAM row, so that their nets come down over the
+# SRAMs on M5 and M7 and their buffers stay out of the strips beside the row.
+set_io_pin_constraint -pin_names [concat [port_names t_*] [port_names ring_*]] -region top:$row_left-$row_right
 set_io_pin_constraint -pin_names [concat [port_names {clk rst_n}] [port_names scan_*]] -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 

@@ -144,6 +144,20 @@ for bank, pair in pairs.items():
     covered = any(b.getBBox().xMin() <= left and b.getBBox().xMax() >= right for b in soft)
     check(covered, f"bank {bank} pin channel has no soft blockage")
 
+# STRIPS BESIDE THE SRAM ROW
+# No row and, once legalised, no standard cell lies beside the SRAM row.
+if rams:
+    row_left = min(inst.getBBox().xMin() for inst in rams)
+    row_right = max(inst.getBBox().xMax() for inst in rams)
+    row_bottom = min(inst.getBBox().yMin() for inst in rams)
+    strips = [(core.xMin(), row_bottom, row_left, core.yMax()), (row_right, row_bottom, core.xMax(), core.yMax())]
+    rows_beside = [row.getName() for row in block.getRows() if any(overlaps(row.getBBox(), area) for area in strips)]
+    check(not rows_beside, f"{len(rows_beside)} rows beside the SRAM row, first {rows_beside[:1]}")
+    if legal:
+        beside = [plain(inst.getName()) for inst in cells if any(overlaps(inst.getBBox(), area) for area in strips)]
+        check(not beside, f"{len(beside)} cells beside the SRAM row, first {beside[:1]}")
+        print(f"rows and cells beside the SRAM row: {len(rows_beside)}, {len(beside)}")
+
 # PINS
 for bterm in block.getBTerms():
     name = plain(bterm.getName())
@@ -168,6 +182,8 @@ for bterm in block.getBTerms():
                 "south": box.yMin() == die.yMin(),
             }
             check(side[edge], f"port {name} is not on the {edge} edge")
+            if edge == "north" and rams:
+                check(row_left <= box.xMin() and box.xMax() <= row_right, f"port {name} is not above the SRAM row")
 
 # ROUTING LAYERS
 # Both placement stages set the signal layers that global routing estimates use.
