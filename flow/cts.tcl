@@ -55,6 +55,123 @@ report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 \
 puts [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps (fast)" \
     [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 
+# DELAY BUFFERS
+# The tree builder balances short branches with chains of BUFx12 delay buffers, and
+# the chains ahead of the SRAM gates and the ungated registers toggle on every
+# edge. They took 2.7% of full-load power and 27% of idle power. Inside a chain a
+# BUFx4 gives about the same delay for a third of the power, so every buffer but
+# the last of a chain is swapped, and buffers come out while the chain's sinks
+# arrive more than half a stage later than before.
+proc chain_next {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [string match delaybuf_* [[lindex $loads 0] getName]]} {
+        return [lindex $loads 0]
+    }
+    return ""
+}
+
+proc chain_sinks {tail limit} {
+    set sinks {}
+    set queue [list $tail]
+    while {[llength $queue] && [llength $sinks] < $limit} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+        set net [[$inst findITerm $output] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match BUF* $master] || [string match ICG* $master]} {
+                lappend queue $load
+            } elseif {[string equal -nocase [[$iterm getMTerm] getName] clk]} {
+                lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+
+proc sinks_arrival {sinks} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach name $sinks {
+        set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+        dict for {clock corners} $arrivals {
+            set total [expr {$total + [sta::time_sta_ui [dict get $corners slow]]}]
+            incr count
+        }
+    }
+    return [expr {$count ? $total / $count : ""}]
+}
+
+set chains {}
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]] && [chain_next [$driver getInst]] ne ""} continue
+    set chain [list $inst]
+    while {[set next [chain_next [lindex $chain end]]] ne ""} {
+        lappend chain $next
+    }
+    if {[llength $chain] < 3} continue
+    set sinks [chain_sinks [lindex $chain end] 40]
+    set before [sinks_arrival $sinks]
+    if {$before eq ""} continue
+    lappend chains [list $chain $sinks $before]
+}
+set swapped 0
+foreach entry $chains {
+    foreach inst [lrange [lindex $entry 0] 0 end-1] {
+        $inst swapMaster [$db findMaster BUFx4_ASAP7_75t_L]
+        incr swapped
+    }
+}
+estimate_parasitics -placement
+set removed 0
+for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    set kept {}
+    foreach entry $chains {
+        lassign $entry chain sinks before
+        set late [expr {[sinks_arrival $sinks] - $before}]
+        set count [expr {min([llength $chain] - 2, int(round($late / 23.0)))}]
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [lindex $chain end-1]
+            set input_net [[$inst findITerm A] getNet]
+            set output_net [[$inst findITerm Y] getNet]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output_net
+            set chain [lreplace $chain end-1 end-1]
+            incr removed
+            set changed 1
+        }
+        lappend kept [list $chain $sinks $before]
+    }
+    set chains $kept
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+puts "delay buffers: [llength $chains] chains, $swapped swapped to BUFx4, $removed removed"
+foreach entry $chains {
+    lassign $entry chain sinks before
+    puts [format "  %-24s %2d buffers, sinks at %.1f ps, %.1f ps before" [[lindex $chain 0] getName] \
+        [llength $chain] [sinks_arrival $sinks] $before]
+}
+
 # SRAM CLOCKS
 # The SRAM gates are sinks at the first level of the tree. Should the tree
 # builder's balancing leave one more than 20 ps ahead of the mean register
