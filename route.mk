@@ -21,7 +21,7 @@ $(B)/7_route.odb: $(B)/route.stamp
 # ECO AFTER ROUTING
 # Clock leaf split, slew, setup and hold repair on the routed database, with only
 # the changed nets routed again.
-eco: $(B)/7_eco.odb
+eco: $(B)/7_eco2.odb
 
 $(B)/eco.stamp: $(B)/7_route.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/eco.tcl flow/eco_reroute.tcl flow/dcu_func.sdc $<
@@ -29,10 +29,18 @@ $(B)/eco.stamp: $(B)/7_route.odb FORCE
 $(B)/7_eco.odb: $(B)/eco.stamp
 	$(call stage,7_eco,$(OPENROAD) flow/eco.tcl)
 
+# The first pass's own re-route can undo some of its hold repair, so the same
+# script runs once more on its result.
+$(B)/eco2.stamp: $(B)/7_eco.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/eco.tcl flow/eco_reroute.tcl flow/dcu_func.sdc $<
+
+$(B)/7_eco2.odb: $(B)/eco2.stamp
+	$(call stage,7_eco2,ECO_FROM=7_eco ECO_STAGE=7_eco2 $(OPENROAD) flow/eco.tcl)
+
 # FINAL DATABASE AND GDS
 finish: $(B)/8_final.gds
 
-$(B)/finish.stamp: $(B)/7_eco.odb FORCE
+$(B)/finish.stamp: $(B)/7_eco2.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/finish.tcl flow/stream_gds.py flow/dcu_func.sdc $<
 
 $(B)/8_final.gds: $(B)/finish.stamp

@@ -283,8 +283,10 @@ Clock gating
 First-level gates sit next to the clock root, one for each unit group:
 
 - input stage and integrator, enabled straight from ``s_valid`` and the beat pipeline
-- sequencer datapath, bank capture registers, lanes and beam sum, enabled by the issue
-  pipeline's valid bits
+- sequencer datapath, bank capture registers and the lane stages up to the y difference,
+  enabled by the issue pipeline's valid bits for 22 edges from issue start
+- the lanes' coefficient and multiply stages and the beam sum, enabled by the same pipeline for
+  the 21 edges from the sixth edge after issue start
 - packer
 - table loader
 - configuration
@@ -330,7 +332,7 @@ We split full-load power (100) into shares:
 - input register and integrator active power, the same at both loads because the sample rate is
   the same
 - T, the lane group's first-level tree, which is open for the whole period at 8x and for about
-  26 of 40 cycles (65%) at 16x
+  26 of 40 cycles (65%) at 16x with a single gate
 - the rest, which runs once per period and halves at 16x
 
 Half load is then::
@@ -341,6 +343,10 @@ so the 60% limit holds only if idle + input is at most 20 - 0.3 T. With idle at 
 input stage and integrator at 15%, half load is 12 + 15 + 73 / 2 = 63.5% (before T), which
 misses. With idle at its limit, the input stage and integrator may take at most 8% of full load,
 less 0.3 T.
+
+The final netlist of the single-gate build gave half load 60.1% of full load at SS, so the lane
+group's gate was split at the multiply into two gates, each open for 21 or 22 of 40 cycles at
+16x. That brings the excess of T over half from 0.15 T to about 0.04 T.
 
 The check is made on the synthesised netlist and then on the final one, each load with the
 activity of its testbench run.
@@ -395,6 +401,10 @@ other die or core:
 The aspect ratio is 1.29:1 and the start utilisation 52.55%. Any later change to the RTL needs a
 reason from a report, a review finding or a failing test, and is recorded with it in ``runs/``.
 
+One change followed the freeze, for the half-load miss of the power-ratio check on run 09's
+final netlist (run 10). The lane group's first-level gate is split in two at the multiply. It
+does not change what is seen at the ports.
+
 SRAM row
 ~~~~~~~~
 
@@ -411,6 +421,12 @@ The read data pins lie on the lower 37 um of the pin edge, the write data from 3
 the address and controls above them. The set mux and capture register of bank k are placed at
 the foot of channel k, next to the read data. Note that the SRAM ``clk`` pin is at the top of the
 edge, so each SRAM's gated clock runs the length of its channel.
+
+A soft blockage keeps global placement out of each channel up to 1 um above the write data pins.
+The top 7 um of the channel stays open, and the address, enable and clock gate logic of both
+SRAMs is placed there, next to its pins. The strips beside the SRAM row have no rows. With rows
+there, global placement put the address logic of every bank at the top of the strips, level with
+its pins and up to 90 um from its SRAM, and the ECO stage had to buffer those nets (run 10).
 
 .. list-table:: Nets in one channel
    :header-rows: 1

@@ -1,6 +1,9 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $build/7_route.odb
+# A second pass repairs what the first pass's own re-route left, on its database.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_route"}]
+set eco [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "7_eco"}]
+read_db $build/$eco_from.odb
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_constraints $flow_dir/dcu_func.sdc
@@ -13,17 +16,17 @@ set dbu [$block getDefUnits]
 # extract_parasitics drops the router's patch wires from the database in memory,
 # and the router then finds a min-area violation at nearly every via of the
 # untouched nets. The routed database is extracted in a session of its own.
-set extraction $build/7_eco_extract.tcl
+set extraction $build/${eco}_extract.tcl
 set handle [open $extraction w]
 puts $handle "set_thread_count $::env(THREADS)"
-puts $handle "read_db $build/7_route.odb"
+puts $handle "read_db $build/$eco_from.odb"
 puts $handle "define_process_corner -ext_model_index 0 X"
 puts $handle "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
-puts $handle "write_spef $build/7_eco_input.spef"
+puts $handle "write_spef $build/${eco}_input.spef"
 close $handle
 exec openroad -no_init -exit $extraction >@ stdout 2>@ stderr
-read_spef -corner slow $build/7_eco_input.spef
-read_spef -corner fast $build/7_eco_input.spef
+read_spef -corner slow $build/${eco}_input.spef
+read_spef -corner fast $build/${eco}_input.spef
 
 proc clock_pin_slews {} {
     set slews {}
@@ -47,14 +50,14 @@ proc timing_summary {title} {
     return [join $lines \n]
 }
 
-set report $build/reports/7_eco_timing.txt
+set report $build/reports/${eco}_timing.txt
 set handle [open $report w]
 puts $handle [timing_summary "before ECO, routed parasitics"]
 close $handle
 report_checks -path_delay max -corner slow -group_path_count 10 \
-    -fields {slew cap fanout input_pins} -digits 1 > $build/reports/7_eco_before_setup_paths.txt
+    -fields {slew cap fanout input_pins} -digits 1 > $build/reports/${eco}_before_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 10 \
-    -fields {slew cap fanout input_pins} -digits 1 > $build/reports/7_eco_before_hold_paths.txt
+    -fields {slew cap fanout input_pins} -digits 1 > $build/reports/${eco}_before_hold_paths.txt
 
 # NET SIGNATURES
 # A net whose pins change or move loses its wires before routing, so every signal
@@ -179,6 +182,9 @@ dict for {net slew} $split_nets {
         continue
     }
     incr split_count
+    while {[$block findInst clock_split_$split_count] ne "NULL"} {
+        incr split_count
+    }
     set name clock_split_$split_count
     set copy [odb::dbInst_create $block $master $name]
     set copy_net [odb::dbNet_create $block ${name}_net]
@@ -214,6 +220,9 @@ foreach corner {fast slow} {
 set count 0
 foreach pin [dict keys $endpoints] {
     incr count
+    while {[$block findInst eco_hold_$count] ne "NULL"} {
+        incr count
+    }
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
         -buffer_name eco_hold_$count -net_name eco_hold_$count
     puts "hold buffer eco_hold_$count at [get_full_name $pin]"
@@ -252,7 +261,7 @@ dict for {name signature} [net_signatures $block] {
     lappend changed $name
 }
 puts "[llength $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${eco}_congestion.rpt
 set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED ROUTE
@@ -296,8 +305,8 @@ proc route_detailed {block report} {
     return 1
 }
 
-if {[route_detailed $block $build/reports/7_eco_drc.rpt]} {
-    if {[route_detailed $block $build/reports/7_eco_drc.rpt]} {
+if {[route_detailed $block $build/reports/${eco}_drc.rpt]} {
+    if {[route_detailed $block $build/reports/${eco}_drc.rpt]} {
         error "detailed_route found pins without access twice"
     }
 }
@@ -312,7 +321,7 @@ foreach vt {L R SL} {
 filler_placement $fill_cells
 check_placement
 global_connect
-write_db $build/7_eco.odb
+write_db $build/${eco}.odb
 
 # ROUTER VIOLATIONS
 # A few violations can outlast every iteration of the router. Routing them again
@@ -325,7 +334,7 @@ while {$violations > 0} {
     }
     puts "$violations router violations: routing again in a session of its own"
     exec openroad -no_init -exit $flow_dir/eco_reroute.tcl >@ stdout 2>@ stderr
-    set handle [open $build/reports/7_eco_violations.txt]
+    set handle [open $build/reports/${eco}_violations.txt]
     set violations [string trim [read $handle]]
     close $handle
 }

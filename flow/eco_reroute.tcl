@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $build/7_eco.odb
+set eco [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "7_eco"}]
+read_db $build/$eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -9,7 +10,7 @@ remove_fillers
 # NETS TO ROUTE AGAIN
 # Each net named in a violation, and every net with a pin on a cell within 2 um
 # across or 1 um up or down of one.
-set report $build/reports/7_eco_drc.rpt
+set report $build/reports/${eco}_drc.rpt
 set handle [open $report]
 set text [read $handle]
 close $handle
@@ -63,7 +64,7 @@ set counts [regexp -all -inline {Number of violations = ([0-9]+)} $output]
 if {![llength $counts]} {
     error "detailed_route reported no violation count"
 }
-set handle [open $build/reports/7_eco_violations.txt w]
+set handle [open $build/reports/${eco}_violations.txt w]
 puts $handle [lindex $counts end]
 close $handle
 
@@ -77,4 +78,4 @@ foreach vt {L R SL} {
 filler_placement $fill_cells
 check_placement
 global_connect
-write_db $build/7_eco.odb
+write_db $build/${eco}.odb
