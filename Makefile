@@ -3,6 +3,7 @@ BUILD_DIR ?= build/dcu
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 THREADS ?= 8
 SIGNOFF_CONFIG ?= signoff/dcu.toml
+SIGNOFF_FLAGS ?=
 
 export FLOW_HOME BUILD_DIR RTL_FILES THREADS
 export TMPDIR := /tmp

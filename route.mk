@@ -1,4 +1,4 @@
-.PHONY: cts route eco finish views gds image-final signoff
+.PHONY: cts route eco vt finish views gds image-final signoff
 
 # CLOCK TREE
 cts: $(B)/6_cts.odb
@@ -37,10 +37,21 @@ $(B)/eco2.stamp: $(B)/7_eco.odb FORCE
 $(B)/7_eco2.odb: $(B)/eco2.stamp
 	$(call stage,7_eco2,ECO_FROM=7_eco ECO_STAGE=7_eco2 $(OPENROAD) flow/eco.tcl)
 
+# VT SWAP
+# Leakage recovery and the last hold misses, by swapping cells to a higher Vt of
+# the same footprint, with no new routing.
+vt: $(B)/7_vt.odb
+
+$(B)/vt.stamp: $(B)/7_eco2.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/eco_vt.tcl flow/dcu_func.sdc $<
+
+$(B)/7_vt.odb: $(B)/vt.stamp
+	$(call stage,7_vt,$(OPENROAD) flow/eco_vt.tcl)
+
 # FINAL DATABASE AND GDS
 finish: $(B)/8_final.gds
 
-$(B)/finish.stamp: $(B)/7_eco2.odb FORCE
+$(B)/finish.stamp: $(B)/7_vt.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/finish.tcl flow/stream_gds.py flow/dcu_func.sdc $<
 
 $(B)/8_final.gds: $(B)/finish.stamp
@@ -82,6 +93,6 @@ $(B)/views/dcu_ff.lib: $(B)/views.stamp
 # The checks' line is kept apart from the sign-off run, since make -n executes
 # every line that holds $(MAKE).
 signoff: views image-final
-	-signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS); echo $$? > $(B)/signoff.status
+	-signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(B)/signoff.status
 	@if [ -f checks.mk ]; then $(MAKE) --no-print-directory -f checks.mk checks CHECK_DATABASE=$(B)/8_final.odb CHECK_SPEF=$(B)/8_final.spef; fi
 	@test "$$(cat $(B)/signoff.status)" = 0

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $build/7_eco2.odb
+read_db $build/7_vt.odb
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_constraints $flow_dir/dcu_func.sdc
