@@ -187,15 +187,19 @@ foreach {inst target} $candidates {
 annotate
 puts "[dict size $original] cells swapped ([clock seconds])"
 
-for {set round 1} {$round <= 30} {incr round} {
-    set reverted [revert_paths max slow $setup_guard]
-    annotate
-    puts "round $round: $reverted cells swapped back ([clock seconds])"
-    if {!$reverted} break
+# Rounds of swapping back until no path with a swapped cell ends under the guard.
+proc restore_setup {guard} {
+    for {set round 1} {$round <= 30} {incr round} {
+        set reverted [revert_paths max slow $guard]
+        annotate
+        puts "round $round: $reverted cells swapped back ([clock seconds])"
+        if {!$reverted} {
+            return
+        }
+    }
+    error "setup paths still fall below $guard ps after 30 rounds"
 }
-if {$reverted} {
-    error "setup paths still fall below $setup_guard ps after $round rounds"
-}
+restore_setup $setup_guard
 set kept [dict size $original]
 puts "$kept cells kept at the higher Vt"
 
@@ -243,15 +247,7 @@ puts "[llength $hold_fixed] cells swapped for hold"
 
 # The setup margin of a cell is read before the other swaps of its round are
 # annotated, so setup is checked once more.
-for {set round 1} {$round <= 30} {incr round} {
-    set reverted [revert_paths max slow $setup_guard]
-    annotate
-    puts "round $round: $reverted cells swapped back ([clock seconds])"
-    if {!$reverted} break
-}
-if {$reverted} {
-    error "setup paths still fall below $setup_guard ps after $round rounds"
-}
+restore_setup $setup_guard
 
 # ELECTRICAL LIMITS
 # A slower driver can break a slew or capacitance limit. The swapped driver of
