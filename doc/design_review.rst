@@ -55,8 +55,10 @@ First review
      - medium
      - Every lane and beam-sum stage register is enabled by the valid bit of its stage. The
        input stage and integrator are budgeted below 20% of full load (tightened by S4). After
-       run 09 missed by 0.1 points, the lane group's gate was split in two at the multiply.
-     - ``halfload`` and the power-ratio script on the final netlist
+       run 09 missed by 0.1 points, the lane group's gate was split in two at the multiply, and
+       a Vt swap stage after the ECO moves slack-rich LVT cells to RVT to cut leakage.
+     - ``halfload`` and the power-ratio script on the final netlist (run 11: 59.6% at SS,
+       59.2% at TT)
    * - R5. Eight lanes do not fit the nine-lane structure
      - With lane t fixed to tap t and one beam per cycle, eight lanes leave tap 8 without a
        lane. 18 cycles per period need a flat tap order, a 9:1 rotation in each lane, a held

@@ -348,6 +348,12 @@ The final netlist of the single-gate build gave half load 60.1% of full load at 
 group's gate was split at the multiply into two gates, each open for 21 or 22 of 40 cycles at
 16x. That brings the excess of T over half from 0.15 T to about 0.04 T.
 
+Leakage is part of the idle share, and at SS it is large enough to matter. The standard cells
+leak about 0.38 mW at SS (1.5% of full load), most of it in LVT cells, which leak ten times as
+much as RVT cells. After the ECO, a Vt swap stage therefore moves every LVT cell off the clock
+tree whose worst path keeps at least 20 ps of setup slack to RVT. The swap keeps the footprint,
+so the routing stays as it is (run 11).
+
 The check is made on the synthesised netlist and then on the final one, each load with the
 activity of its testbench run.
 

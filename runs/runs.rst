@@ -109,3 +109,23 @@ is an estimate.
      - 0
      - 9,650 cells, 75,869 placed cells
      - 08-eco.rst; runs/signoff.csv
+   * - 10 half-load power and SRAM control placement
+     - 05eb180 and the ECO second pass of 1de7442
+     - GDS, whole sign-off run stopped by the machine before drc
+     - +11.1 (flow report)
+     - 0
+     - -5.0
+     - 0
+     - 0
+     - 9,662 cells
+     - 10-half-load-power.rst
+   * - 11 Vt swap after the ECO, rebuilt from an empty build folder
+     - bfbf255
+     - GDS, whole sign-off run
+     - +4.8 (sign-off, SS)
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 9,662 cells, 75,727 placed cells
+     - 11-vt-swap.rst; runs/signoff.csv
