@@ -2,10 +2,11 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build/dcu
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 THREADS ?= 8
+CLOCK_TREE ?= stock
 SIGNOFF_CONFIG ?= signoff/dcu.toml
 SIGNOFF_FLAGS ?=
 
-export FLOW_HOME BUILD_DIR RTL_FILES THREADS
+export FLOW_HOME BUILD_DIR RTL_FILES THREADS CLOCK_TREE
 export TMPDIR := /tmp
 SHELL := /bin/bash
 
@@ -61,7 +62,7 @@ $(B)/3_pdn.odb: $(B)/pdn.stamp
 global_place: $(B)/4_global_place.odb
 
 $(B)/global_place.stamp: $(B)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/dcu_func.sdc $<
+	@$(STAMP) $@ $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/dcu_func.sdc clock_tree=$(CLOCK_TREE) $<
 
 $(B)/4_global_place.odb: $(B)/global_place.stamp
 	$(call stage,4_global_place,$(OPENROAD) flow/global_place.tcl)

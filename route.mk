@@ -4,7 +4,7 @@
 cts: $(B)/6_cts.odb
 
 $(B)/cts.stamp: $(B)/5_place.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/cts.tcl flow/dcu_func.sdc $<
+	@$(STAMP) $@ $(COMMON) flow/cts.tcl flow/clock_tree.tcl flow/dcu_func.sdc clock_tree=$(CLOCK_TREE) $<
 
 $(B)/6_cts.odb: $(B)/cts.stamp
 	$(call stage,6_cts,$(OPENROAD) flow/cts.tcl)

@@ -52,10 +52,11 @@ foreach inst [$block getInsts] {
     if {![string match SDFHx* [[$inst getMaster] getName]]} {
         continue
     }
-    set domain [clock_root [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set domain [clock_root $clock_net]
     set location [$inst getLocation]
     set late [expr {![behind_second_gate $inst]}]
-    dict lappend domains $domain [list [$inst getName] {*}$location $late]
+    dict lappend domains $domain [list [$inst getName] {*}$location $late [$clock_net getName]]
 }
 
 # CHAINS PER DOMAIN
@@ -79,43 +80,122 @@ if {[dict get $allotted clk] * $chain_limit < [llength [dict get $domains clk]]}
     error "$total scan flops need more than $chain_count chains of $chain_limit"
 }
 
-# ORDER BY PLACEMENT
-# A domain is cut into vertical strips of equal flop count, one chain each. A
-# chain climbs the left half of its strip and comes down the right half, so both
-# ends lie near the scan ports on the south edge. The late-clocked flops of a
-# strip lead its chain, bottom to top, so that no scan path runs from an early
-# clock into a late one.
-set chains {}
-dict for {domain flops} $domains {
-    set count [dict get $allotted $domain]
-    set flops [lsort -integer -index 1 $flops]
-    set size [llength $flops]
-    for {set c 0} {$c < $count} {incr c} {
-        set first [expr {$c * $size / $count}]
-        set last [expr {($c + 1) * $size / $count - 1}]
-        set strip [lrange $flops $first $last]
-        set late {}
-        set early {}
-        foreach flop $strip {
-            if {[lindex $flop 3]} {
-                lappend late $flop
-            } else {
-                lappend early $flop
-            }
-        }
-        if {![llength $early]} {
-            set early $late
-            set late {}
-        }
-        set half [expr {[llength $early] / 2}]
-        set up [lsort -integer -index 2 [lrange $early 0 [expr {$half - 1}]]]
-        set down [lsort -integer -decreasing -index 2 [lrange $early $half end]]
+# CHAIN ORDER
+# The designed clock tree (CLOCK_TREE=designed) takes chains ordered by clock
+# group, the released flow chains ordered by placement.
+if {$::env(CLOCK_TREE) eq "designed"} {
+    # ORDER BY CLOCK GROUP
+    # Flops on one gated clock net follow each other in a chain, so that a shift path
+    # shares the clock tree down to that gate and sees its own leaf skew only. Across
+    # the gates' subtrees, on-chip variation alone cost over 4,000 hold buffers at FF
+    # with chains ordered by location (runs record 14). Groups are taken west to east
+    # and split where a chain is full. Groups whose clock passes no second-level gate
+    # lead their chain, and each group is walked from the flop nearest the last one.
+    proc walk {flops x y} {
         set order {}
-        foreach flop [concat [lsort -integer -index 2 $late] $up $down] {
-            lappend order [lindex $flop 0]
+        while {[llength $flops]} {
+            set best 0
+            set best_distance inf
+            set index 0
+            foreach flop $flops {
+                set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            set flop [lindex $flops $best]
+            set flops [lreplace $flops $best $best]
+            lappend order $flop
+            lassign [lrange $flop 1 2] x y
         }
-        set centre [lindex $strip [expr {[llength $strip] / 2}] 1]
-        lappend chains [list [expr {$domain ne "clk"}] $centre $domain $order]
+        return $order
+    }
+
+    set chains {}
+    dict for {domain flops} $domains {
+        set count [dict get $allotted $domain]
+        set groups {}
+        foreach flop $flops {
+            dict lappend groups [lindex $flop 4] $flop
+        }
+        set ranked {}
+        dict for {net members} $groups {
+            set x 0.0
+            foreach flop $members {
+                set x [expr {$x + [lindex $flop 1]}]
+            }
+            lappend ranked [list [expr {$x / [llength $members]}] $members]
+        }
+        set sequence {}
+        set x 0
+        set y 0
+        foreach group [lsort -real -index 0 $ranked] {
+            set order [walk [lindex $group 1] $x $y]
+            lappend sequence {*}$order
+            lassign [lrange [lindex $order end] 1 2] x y
+        }
+        set size [llength $sequence]
+        for {set c 0} {$c < $count} {incr c} {
+            set first [expr {$c * $size / $count}]
+            set last [expr {($c + 1) * $size / $count - 1}]
+            set late {}
+            set early {}
+            foreach flop [lrange $sequence $first $last] {
+                if {[lindex $flop 3]} {
+                    lappend late $flop
+                } else {
+                    lappend early $flop
+                }
+            }
+            set order {}
+            foreach flop [concat $late $early] {
+                lappend order [lindex $flop 0]
+            }
+            set centre [lindex $sequence [expr {($first + $last) / 2}] 1]
+            lappend chains [list [expr {$domain ne "clk"}] $centre $domain $order]
+        }
+    }
+} else {
+    # ORDER BY PLACEMENT
+    # A domain is cut into vertical strips of equal flop count, one chain each. A
+    # chain climbs the left half of its strip and comes down the right half, so both
+    # ends lie near the scan ports on the south edge. The late-clocked flops of a
+    # strip lead its chain, bottom to top, so that no scan path runs from an early
+    # clock into a late one.
+    set chains {}
+    dict for {domain flops} $domains {
+        set count [dict get $allotted $domain]
+        set flops [lsort -integer -index 1 $flops]
+        set size [llength $flops]
+        for {set c 0} {$c < $count} {incr c} {
+            set first [expr {$c * $size / $count}]
+            set last [expr {($c + 1) * $size / $count - 1}]
+            set strip [lrange $flops $first $last]
+            set late {}
+            set early {}
+            foreach flop $strip {
+                if {[lindex $flop 3]} {
+                    lappend late $flop
+                } else {
+                    lappend early $flop
+                }
+            }
+            if {![llength $early]} {
+                set early $late
+                set late {}
+            }
+            set half [expr {[llength $early] / 2}]
+            set up [lsort -integer -index 2 [lrange $early 0 [expr {$half - 1}]]]
+            set down [lsort -integer -decreasing -index 2 [lrange $early $half end]]
+            set order {}
+            foreach flop [concat [lsort -integer -index 2 $late] $up $down] {
+                lappend order [lindex $flop 0]
+            }
+            set centre [lindex $strip [expr {[llength $strip] / 2}] 1]
+            lappend chains [list [expr {$domain ne "clk"}] $centre $domain $order]
+        }
     }
 }
 set chains [lsort -integer -index 0 [lsort -integer -index 1 $chains]]
