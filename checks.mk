@@ -37,5 +37,7 @@ check-reset: $(RESET_NETLISTS)
 check-power: $(CHECK_DATABASE)
 	$(call check_run,power_ratio,python3 scripts/power_ratio.py $(CHECK_DATABASE) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --out $(CHECKS_DIR)/power)
 
+# The clock report at SS gives the mean clk arrival that the design figures hold.
 check-figures: $(CHECK_DATABASE)
-	$(call check_run,design_figures,openroad -python -exit scripts/design_figures.py $(CHECK_DATABASE))
+	$(call check_run,clock_report_ss,CLOCK_DATABASE=$(CHECK_DATABASE) CLOCK_CORNER=SS $(if $(CHECK_SPEF),CLOCK_SPEF=$(CHECK_SPEF)) openroad -no_init -exit scripts/clock_report.tcl)
+	$(call check_run,design_figures,openroad -python -exit scripts/design_figures.py $(CHECK_DATABASE) $(CHECKS_DIR)/clock_report_ss.txt)

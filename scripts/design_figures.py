@@ -6,6 +6,9 @@ import sys
 import odb
 
 PLANNED_CELLS = 76000
+HOLD_BUFFERS_MAX = 3500
+INSERTION_MAX_PS = 380.0
+HOLD_BUFFER = re.compile(r"^(hold\d+|eco_hold_\d+)$")
 GATED_SHARE_MIN = 95.0
 SLVT_SHARE_MAX = 32.0
 FLOP = re.compile(r"^(DFF|SDF)")
@@ -39,14 +42,29 @@ def clock_source(net):
     return "buffer loop"
 
 
+def mean_arrival(report):
+    # The clock report's line for clk: name, registers, min, mean, max, skew.
+    for line in report.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 6 and fields[0] == "clk":
+            return float(fields[3])
+    return None
+
+
 def main():
-    if len(sys.argv) != 2:
-        print("usage: openroad -python -exit scripts/design_figures.py DATABASE")
-        print("FAIL design_figures: no database given")
+    if len(sys.argv) != 3:
+        print("usage: openroad -python -exit scripts/design_figures.py DATABASE CLOCK_REPORT")
+        print("FAIL design_figures: a database and a clock report at SS are needed")
         return 1
     path = pathlib.Path(sys.argv[1])
-    if not path.is_file():
-        print(f"FAIL design_figures: {path} is missing")
+    report = pathlib.Path(sys.argv[2])
+    for needed in (path, report):
+        if not needed.is_file():
+            print(f"FAIL design_figures: {needed} is missing")
+            return 1
+    insertion = mean_arrival(report)
+    if insertion is None:
+        print(f"FAIL design_figures: {report} has no line for clk")
         return 1
 
     db = odb.dbDatabase.create()
@@ -62,6 +80,7 @@ def main():
     tap_area = 0.0
     macro_area = 0.0
     flops = []
+    hold_buffers = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / dbu / dbu
@@ -81,6 +100,8 @@ def main():
             slvt += 1
         if FLOP.match(master.getName()):
             flops.append(inst)
+        if HOLD_BUFFER.match(plain(inst.getName())):
+            hold_buffers += 1
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / dbu / dbu
     if cells == 0 or not flops or core_area == 0:
@@ -108,6 +129,8 @@ def main():
         ("SLVT cells", f"{slvt}", ""),
         ("SLVT share (%)", f"{slvt_share:.1f}", f"<= {SLVT_SHARE_MAX:.0f}"),
         ("cells against planned size of 76,000", f"{cells / PLANNED_CELLS:.2f}", "tracked"),
+        ("hold buffers", f"{hold_buffers}", f"<= {HOLD_BUFFERS_MAX}"),
+        ("mean clk arrival at SS (ps)", f"{insertion:.1f}", f"<= {INSERTION_MAX_PS:.0f}"),
         ("cell area (um2)", f"{cell_area:.1f}", ""),
         ("tap area (um2)", f"{tap_area:.1f}", ""),
         ("SRAM area (um2)", f"{macro_area:.1f}", ""),
@@ -115,7 +138,7 @@ def main():
         ("utilisation, SRAMs in (%)", f"{utilisation:.1f}", "tracked"),
         ("cell density beside SRAMs (%)", f"{density:.1f}", "tracked"),
     ]
-    print(f"database {path}")
+    print(f"database {path}, clock report {report}")
     print("tracked figures are reported and not judged")
     print(f"{'figure':<34} {'value':>10}  limit")
     for name, value, limit in rows:
@@ -132,6 +155,10 @@ def main():
         failures.append(f"{unplaced} standard cells are not placed")
     if gated_share < GATED_SHARE_MIN:
         failures.append(f"{gated_share:.1f}% of flops behind clock gates, below {GATED_SHARE_MIN:.0f}%")
+    if hold_buffers > HOLD_BUFFERS_MAX:
+        failures.append(f"{hold_buffers} hold buffers, above {HOLD_BUFFERS_MAX}")
+    if insertion > INSERTION_MAX_PS:
+        failures.append(f"mean clk arrival {insertion:.1f} ps at SS, above {INSERTION_MAX_PS:.0f} ps")
     if slvt_share > SLVT_SHARE_MAX:
         failures.append(f"SLVT share {slvt_share:.1f}% above {SLVT_SHARE_MAX:.0f}%")
     if failures:

@@ -18,6 +18,7 @@ DUMP = ROOT / "scripts/power_ratio_dump.sv"
 SDC = ROOT / "flow/dcu_func.sdc"
 RUNS = ("workload", "halfload", "idle")
 LIMITS = {"halfload": 60.0, "idle": 12.0}
+FULL_LOAD_MAX_MW = {"ss": 22.9}
 CORNERS = ("tt", "ss")
 ANNOTATED_MIN = 95.0
 
@@ -202,8 +203,12 @@ def main():
     for corner in CORNERS:
         full = power["workload"][corner]["cells"]
         label = corner.upper()
+        bound = FULL_LOAD_MAX_MW.get(corner)
         print(f"{label + ' standard cells (mW)':<46}"
-              + "".join(f"{1000 * power[name][corner]['cells']:>11.3f}" for name in RUNS))
+              + "".join(f"{1000 * power[name][corner]['cells']:>11.3f}" for name in RUNS)
+              + (f"  full <= {bound}" if bound else ""))
+        if bound and 1000 * full > bound:
+            failures.append(f"full load takes {1000 * full:.3f} mW at {label}, above {bound} mW")
         shares = {name: 100.0 * power[name][corner]["cells"] / full for name in RUNS}
         print(f"{label + ' share of full load (%)':<46}" + "".join(f"{shares[name]:>11.1f}" for name in RUNS)
               + "  half <= 60, idle <= 12")
