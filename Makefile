@@ -2,7 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build/dcu
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 THREADS ?= 8
-CLOCK_TREE ?= stock
+# CLOCK_TREE=stock rebuilds release 1.0's clock tree and scan order.
+CLOCK_TREE ?= designed
 SIGNOFF_CONFIG ?= signoff/dcu.toml
 SIGNOFF_FLAGS ?=
 
