@@ -12,6 +12,6 @@ formal-mutant:
 	cp rtl/*.sv $(FORMAL_DIR)/$(MUTANT)/gold/rtl/
 	cp rtl/*.sv $(FORMAL_DIR)/$(MUTANT)/gate/rtl/
 	patch -s -p1 -d $(FORMAL_DIR)/$(MUTANT)/gate < tests/cases/formal/$(MUTANT)_mutant.patch
-	FORMAL_DIR=$(FORMAL_DIR)/$(MUTANT) yosys -q -l $(FORMAL_DIR)/$(MUTANT)/miter.log -c formal/miter.tcl
+	MUTANT=$(MUTANT) FORMAL_DIR=$(FORMAL_DIR)/$(MUTANT) yosys -q -l $(FORMAL_DIR)/$(MUTANT)/miter.log -c formal/miter.tcl
 	cp formal/mutant.sby $(FORMAL_DIR)/$(MUTANT)/
 	cd $(FORMAL_DIR)/$(MUTANT) && sby -f mutant.sby
