@@ -7,7 +7,7 @@ row along its north edge. These notes give what the chip team needs to place, po
 block. The behaviour at the ports is in the DCU interface note, and the floorplan and constraints
 in the DCU plan.
 
-Every figure below comes from the routed layout of run 12 and says so. When the block is rebuilt,
+Every figure below comes from the routed layout of run 14 (release 1.1) and says so. When the block is rebuilt,
 the figures are taken again from the new run, table by table. Figures that rest on the SRAM's
 typical-only view are marked as estimates.
 
@@ -16,7 +16,7 @@ Views
 
 ``make views`` writes the hand-off views from the final database.
 
-.. list-table:: Views (run 12)
+.. list-table:: Views (run 14)
    :header-rows: 1
 
    * - view
@@ -46,7 +46,7 @@ Outline and placement
 
 The outline is fixed and the floorplan check of the flow fails on any other.
 
-.. list-table:: Outline (run 12)
+.. list-table:: Outline (run 14)
    :header-rows: 1
 
    * - item
@@ -78,12 +78,12 @@ the die edge.
 Pins
 ----
 
-The table gives the 789 signal pins of run 12, read from the final layout. Positions run along
+The table gives the 789 signal pins of run 14, read from the final layout. Positions run along
 the edge from the die origin (south-west corner), in um. The buses are spread over two layers of
 one direction, bit by bit, except ``m_data``, which lies on M4 alone. The ranges give the extent
 of each bus.
 
-.. list-table:: Signal pins (run 12)
+.. list-table:: Signal pins (run 14)
    :header-rows: 1
 
    * - edge
@@ -145,8 +145,8 @@ of each bus.
    * - south
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - 64
-     - M5 (42), M7 (22)
-     - 4.620 to 220.620
+     - M5 (46), M7 (18)
+     - 3.948 to 217.356
 
 Note that the ``s_`` and ``m_`` pins sit near the middle of the west and east edges, between
 y = 61 and 96 um. The 258 ``m_`` pins take 26.4 um of the east edge, so the image packer's
@@ -159,7 +159,7 @@ Power
 
 The block has one supply, 0.7 V nominal, on the ports ``VDD`` and ``VSS``.
 
-.. list-table:: Supply pins (run 12, LEF abstract)
+.. list-table:: Supply pins (run 14, LEF abstract)
    :header-rows: 1
 
    * - port
@@ -189,7 +189,7 @@ The block takes at most 3% of the supply on each rail, counted from its own M9 p
 grid, bumps and package must hold the rest of the chip's drop budget between the supply and those
 pins.
 
-.. list-table:: Static IR drop at 0.7 V with ideal supplies at the M9 pins (run 12, sign-off)
+.. list-table:: Static IR drop at 0.7 V with ideal supplies at the M9 pins (run 14, sign-off)
    :header-rows: 1
 
    * - rail
@@ -198,15 +198,16 @@ pins.
      - where
    * - ``VDD``
      - 3% (21.0 mV)
-     - 0.83% (5.8 mV)
-     - at a clock buffer in the logic band, (148.2, 87.2) um
+     - 0.80% (5.6 mV)
+     - at the SRAM ``gen_bank[1].u_bank.u_sram_b``, (104.1, 130.7) um
    * - ``VSS``
      - 3% (21.0 mV)
-     - 1.44% (10.1 mV)
+     - 1.40% (9.8 mV)
      - at a port register of the loader below the SRAM row, (158.0, 88.0) um
 
-The drop analysis drew 73.0 mW (full load at TT, of which 43.0 mW in the SRAMs), that is 104 mA
-per rail. The SRAM share is an estimate.
+The drop analysis drew 69.2 mW (full load at TT, of which 43.0 mW in the SRAMs), that is 99 mA
+per rail. The SRAM share holds the 32 mW budget of the SRAM row (see Power by mode), so the drop
+is taken at the row's full read rate.
 
 Clocks
 ------
@@ -215,58 +216,55 @@ Clocks
 block ends in a synchroniser or is held still by a synchronised handshake, so the chip needs no
 relation between the two. ``clk`` enters on the south edge and ``ring_clk`` on the north edge.
 
-.. list-table:: Clock insertion delay, pin to register clock pins (run 12)
+.. list-table:: Clock insertion delay, pin to register clock pins (run 14)
    :header-rows: 1
 
    * - clock
      - corner
      - mean arrival at the registers (sign-off)
-     - earliest and latest, rising (Liberty)
-     - clock pin capacitance (Liberty)
+     - earliest and latest register, rising (clock report)
    * - ``clk``
      - SS
-     - 463 ps
-     - 394 to 546 ps
-     - 2.8 fF
+     - 344 ps
+     - 324 to 383 ps
    * - ``clk``
      - TT
-     - 343 ps
-     - no TT view
-     - no TT view
+     - 255 ps
+     - 237 to 288 ps
    * - ``clk``
      - FF
-     - 275 ps
-     - 238 to 333 ps
-     - 3.0 fF
+     - 204 ps
+     - 187 to 232 ps
    * - ``ring_clk``
      - SS
-     - 383 ps
-     - 280 to 337 ps
-     - 20.9 fF
+     - 306 ps
+     - 292 to 310 ps
    * - ``ring_clk``
      - TT
-     - 273 ps
-     - no TT view
-     - no TT view
+     - 228 ps
+     - 212 to 232 ps
    * - ``ring_clk``
      - FF
-     - 214 ps
-     - 167 to 207 ps
-     - 21.2 fF
+     - 184 ps
+     - 169 to 186 ps
 
-The tree has 89 ps of skew in the sign-off report, and the 778 port registers on ``clk`` lie
-within 44 ps of the mean arrival at SS, 31 ps at TT and 26 ps at FF (run 12, sign-off). The worst
-register clock-pin slew is 51.6 ps at TT (run 12).
+The tree is built from the block's clock gates (DCU plan, Clock tree): a buffer at the pin, one
+trunk buffer over the first-level gates, each gate driving one buffer, and leaf buffers of at
+most 20 registers. It has 60 ps of skew in the sign-off report, and the port registers on
+``clk`` lie within 31 ps of the mean arrival at every corner (run 14, sign-off). The worst
+register clock-pin slew is 37.4 ps at TT (run 14). The Liberty views give the earliest and
+latest arrival at the block's sinks as the clock-tree path of the ``clk`` pin (the generated
+tables below).
 
 The port budgets below count from the mean arrival at the block's port registers, not from the
 ``clk`` pin. The chip's clock tree must therefore treat the ``clk`` pin of the DCU as a sink with
-the block's insertion delay, so that the pin is reached about 0.46 ns (SS) earlier than the
+the block's insertion delay, so that the pin is reached about 0.34 ns (SS) earlier than the
 registers that exchange data with the ``s_``, ``t_`` and ``m_`` ports. The Liberty views carry
 this delay as the clock-tree path of the ``clk`` pin, and a tree builder that balances macro
 insertion delay (``clock_tree_synthesis -insertion_delay`` in OpenROAD) takes it from there.
-Balanced as an ordinary sink instead, the block's registers clock about half a period late, so
-its outputs lose that time against their 400 to 550 ps budgets and its inputs need that much more
-hold. The same holds for ``ring_clk`` with 0.38 ns, against budgets of 4 ns.
+Balanced as an ordinary sink instead, the block's registers clock about a third of a period late,
+so its outputs lose that time against their 400 to 550 ps budgets and its inputs need that much
+more hold. The same holds for ``ring_clk`` with 0.31 ns, against budgets of 4 ns.
 
 Port budgets
 ------------
@@ -365,7 +363,7 @@ In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz). E
 the synchronisers and reset synchronisers is on a chain, and every clock gate is open. ``scan_en``
 must be 0 in functional operation.
 
-.. list-table:: Scan chains (run 12, scan shift check)
+.. list-table:: Scan chains (run 14, scan shift check)
    :header-rows: 1
 
    * - chains
@@ -383,19 +381,20 @@ must be 0 in functional operation.
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, 7,197 flops in all, and a load of every chain
 at once takes 367 shifts. ASAP7's scan flops have only an inverting output, so the data inverts at
-every stage, and the scan chain table gives each stage's polarity. Shift timing holds with +624 ps
-of setup at SS and +5.7 ps of hold at FF (run 12, sign-off). No test patterns or fault coverage
+every stage, and the scan chain table gives each stage's polarity. The registers of each gated
+clock net follow each other in a chain. Shift timing holds with +645 ps of setup at SS and
++8.9 ps of hold at FF (run 14, sign-off). No test patterns or fault coverage
 figures have been made.
 
 Power by mode
 -------------
 
-The figures come from the power reports of run 12, which take the final netlist with its
+The figures come from the power reports of run 14, which take the final netlist with its
 extracted parasitics and the activity of the testbench run for each load. Standard cells use the
 Liberty view of their corner. The SRAMs have only a typical view, which is also used at SS, so
 their figures are estimates.
 
-.. list-table:: Power at SS (run 12)
+.. list-table:: Power at SS (run 14)
    :header-rows: 1
 
    * - load
@@ -406,24 +405,24 @@ their figures are estimates.
      - standard cells, share of full load
    * - full load
      - 8x at the maximum input rate
-     - 24.15
+     - 21.04
      - 10.80
-     - 34.95
+     - 31.84
      - 100%
    * - half load
      - 16x at the maximum input rate
-     - 14.21
+     - 12.36
      - 6.48
-     - 20.69
+     - 18.85
      - 58.8% (limit 60%)
    * - idle
      - stream stopped, slice enabled, clock running
-     - 1.04
+     - 0.73
      - 1.03
-     - 2.07
-     - 4.3% (limit 12%)
+     - 1.77
+     - 3.5% (limit 12%)
 
-.. list-table:: Power at TT (run 12)
+.. list-table:: Power at TT (run 14)
    :header-rows: 1
 
    * - load
@@ -432,73 +431,110 @@ their figures are estimates.
      - total (mW)
      - standard cells, share of full load
    * - full load
-     - 30.10
+     - 26.38
      - 10.80
-     - 40.91
+     - 37.19
      - 100%
    * - half load
-     - 17.57
+     - 15.39
      - 6.48
-     - 24.05
-     - 58.4% (limit 60%)
+     - 21.87
+     - 58.3% (limit 60%)
    * - idle
-     - 0.85
+     - 0.57
      - 1.03
-     - 1.89
-     - 2.8% (limit 12%)
+     - 1.60
+     - 2.1% (limit 12%)
 
-At full load the clock tree takes 5.6 mW at SS (23% of the standard cells), and the standard cells
-leak 0.27 mW at SS and 0.03 mW at TT (run 12). The power of the ``shift`` mode has not been
+At full load the clock tree takes 3.1 mW at SS (15% of the standard cells), and the standard cells
+leak 0.22 mW at SS and 0.02 mW at TT (run 14). The power of the ``shift`` mode has not been
 estimated.
 
-The sign-off power run of run 12 gave 73.0 mW for full load at TT, 43.0 mW of it in the SRAMs,
-against 10.8 mW in the power reports. Both rest on the typical-only SRAM view, and the cause of
-the difference has not been settled. The chip should budget the higher figure until the SRAMs
-have a characterised view.
+SRAM power
+~~~~~~~~~~
+
+In the full-load run four of the eight SRAMs are read in 16 of every 20 cycles, so each SRAM
+reads in about 40% of the cycles, and the loader writes set A in about 11%. The SRAM figures
+differ by tool and by what they count:
+
+.. list-table:: SRAM row at full load, TT (run 14)
+   :header-rows: 1
+
+   * - figure
+     - tool
+     - what it holds
+     - mW
+   * - budget
+     - the requirements, 4 mW for each SRAM at full read rate
+     - 8 x 4 mW
+     - 32.0
+   * - power reports
+     - OpenROAD on the bench activity (``make handoff``)
+     - Liberty internal power and leakage of the typical view
+     - 10.8
+   * - sign-off, instance table
+     - sign-off's power run on the bench activity
+     - the same, with the switching of the read data nets (0.18 mW)
+     - 11.0
+   * - sign-off, macro power
+     - sign-off's power run
+     - the instance table plus the 4 mW for each SRAM that sign-off adds to every instance of
+       the macro
+     - 43.0
+
+Both Liberty figures are dominated by the clock pin's energy (1.35 pJ an edge), which each SRAM's
+own clock gate pulses only in enabled cycles. Neither tool applies the view's energy on the
+address and write data pins, about 2.9 mW more at this activity. At a read in every cycle the view
+gives about 2.8 mW for each SRAM (3.2 mW with the data pins), within the 4 mW of the
+requirements. The chip should budget 32 mW for the SRAM row, which covers every reading of the
+typical view, until the SRAMs have a characterised view. The 43.0 mW of sign-off counts the budget
+and the Liberty estimate together and is not a figure to add to the chip's budget.
 
 Known weaknesses
 ----------------
 
-.. list-table:: Known weaknesses (run 12)
+Known weaknesses
+----------------
+
+.. list-table:: Known weaknesses (run 14)
    :header-rows: 1
 
    * - item
      - figure
      - what it means for the chip
    * - hold at FF
-     - +5.7 ps, from ``scan_in[12]`` to ``gen_lane[4].u_lane.slope_valid``, a port path with 0 ps
-       of minimum input delay
+     - +8.9 ps, from ``u_packer.assembly[10]`` to ``u_packer.assembly[79]`` (a shift path), and
+       +9.3 ps from ``scan_in[11]``, a port path with 0 ps of minimum input delay
      - more hold uncertainty on the block would break it, and any delay outside the block on
-       ``scan_in[12]`` adds to the margin
+       ``scan_in`` adds to the margin
    * - setup at SS
-     - +18.2 ps, from ``gen_lane[3].u_lane.transport_fx[3]`` to ``gen_lane[3].u_lane.x_b[17]``
-     - none at the ports, but more derate or uncertainty on the block would break it
+     - +19.4 ps, from ``t_valid`` to ``u_loader.ready``
+     - the DMA's ``t_valid`` must stay within its 550 ps budget
    * - ``t_ready`` output setup at SS
-     - +49.4 ps against its 550 ps budget and 10 fF
+     - +81.0 ps against its 550 ps budget and 10 fF (clock report session on the final SPEF)
      - the DMA's path from the pin must stay within the budget
    * - SRAM timing and power
-     - typical-only view, 10% timing derate, 10.8 or 43.0 mW at full load
-     - every SRAM figure is an estimate
-   * - first-level clock gates
-     - placed next to their enable logic, not at the clock root (run 02)
-     - none at the ports, the insertion delay above is measured with the gates where they are
+     - typical-only view, 10% timing derate; at full load 10.8 mW from the view (power
+       reports), 32 mW budgeted at 4 mW for each SRAM, 43.0 mW in sign-off, which adds the budget
+       to the view
+     - budget 32 mW for the SRAM row, and every SRAM figure is an estimate
    * - hold buffers on the ``s_`` ports
-     - 1,417 buffers, 0.21 mW at SS at full load and 0.20 mW at half load, almost nothing at idle
+     - 1,230 buffers, 0.19 mW at SS at full load (power check, per instance)
      - none at the ports, the power figures above include them
    * - ``shift`` mode power
      - not estimated
      - the chip has no power figure for the block while the chains shift
    * - cell count
-     - 74,486 placed cells without taps and fill, 65,377 after synthesis, within the planned size
+     - 69,329 placed cells without taps and fill, 65,377 after synthesis, within the planned size
        of about 76,000 (DCU plan, Planned size), against the first estimate of about 50,000
      - none at the fixed outline
    * - surviving mutants
-     - two in the sign-off. The reset value of the registered ``s_valid`` (control mutants) has
-       been proved equivalent by ``make formal-mutant``. ``gen_lane[7].u_lane.align_valid`` held
-       at 1 in the logic of ``transport_valid`` (all mutants) was proved equivalent in run 11, but
-       its proof did not finish in run 12.
+     - one in the sign-off of run 14, the reset value of the registered ``s_valid`` (control
+       mutants), proved equivalent by ``make formal-mutant``. Sign-off's own proof of
+       ``gen_lane[7].u_lane.align_valid`` held at 1 can end undecided on a loaded machine and
+       then counts as a survivor; ``make formal-mutant MUTANT=align_valid`` proves it equivalent
      - none at the ports, as far as is known
    * - layout checks
-     - the sign-off DRC deck ran on 83 of the die's 414 windows, the SRAMs are black boxes, and
-       ASAP7 has no device-level LVS deck
+     - the sign-off DRC deck ran on 83 of the die's 414 windows (run 14), the SRAMs are black
+       boxes, and ASAP7 has no device-level LVS deck
      - the chip's own DRC and LVS runs cover the block again

@@ -44,7 +44,9 @@ lane decision stands. The planned size is therefore corrected to about 66,000 ce
 synthesis and about 76,000 placed, without taps and fill. The placed figure adds the scan flops,
 the clock tree and the hold, drive and timing buffers of placement, tree and routing to the
 synthesised netlist, as measured on the routed layout of run 11 (65,377 synthesised, 75,727
-placed). Run 13 places 74,486. The placed-cell figure of every layout run is held against this planned size.
+placed). Run 13 places 74,486, and run 14, with the tree built from the gates and about 4,500
+fewer hold buffers, 69,329. The placed-cell figure of every layout run is held against this
+planned size.
 
 Units and internal interfaces
 -----------------------------
@@ -262,8 +264,8 @@ later steps take back. The limits themselves stay at zero slack.
      - the clock tree's skew, ideal clocks before it
    * - clock tree
      - 10
-     - 15
-     - global-route wires against placement estimates
+     - 5 (15 with release 1.0's tree)
+     - global-route wires against placement estimates, repaired at global route
    * - global route
      - 5
      - 10
@@ -334,7 +336,7 @@ gate enable could glitch (finding S1 of the DCU design review).
 Clock gating
 ------------
 
-First-level gates sit next to the clock root, one for each unit group:
+The first level has one gate for each unit group:
 
 - input stage and integrator, enabled straight from ``s_valid`` and the beat pipeline
 - sequencer datapath, bank capture registers and the lane stages up to the y difference,
@@ -348,17 +350,103 @@ First-level gates sit next to the clock root, one for each unit group:
 - the ring chain, on ``ring_clk``
 
 Every enable includes its domain's reset, so a synchronous reset acts while a group is idle. The
-second level comes from Yosys ``clockgate`` on register enables. Each lane and beam-sum stage
-register is enabled by the valid bit of its stage, so at 16x each stage is clocked for 16 of 40
-cycles. The multipliers and interpolators take their operands from gated registers and see no
-toggles while idle.
+second level comes from Yosys ``clockgate`` on register enables, 126 gates in all. Each lane and
+beam-sum stage register is enabled by the valid bit of its stage, so at 16x each stage is clocked
+for 16 of 40 cycles. The multipliers and interpolators take their operands from gated registers
+and see no toggles while idle.
 
 The only ungated flops are the synchronisers, the reset synchronisers with their retiming flops
 and the valid bits that drive gate enables. They are under 5% of all flops, and at least 95% of
 flops sit behind a gate.
 
-Note that the input group's enable comes from the ``s_valid`` port with 450 ps already spent
-outside. Its gate must be placed near the west edge, next to the ``s_`` pins.
+Clock tree
+~~~~~~~~~~
+
+The tree is built by ``flow/clock_tree.tcl`` from the gate structure, which it finds from the
+clock ports. It has the same shape under every gate:
+
+- ``clk`` enters on the south edge. A BUFx16f at the pin keeps the port's own wire short.
+- One BUFx24 trunk buffer sits at the centroid of the six logic first-level gates and the
+  ungated registers' buffers. It also feeds two BUFx16f buffers over the SRAM gates, one for each
+  half of the row. No trunk wire runs more than 80 um without a repeater.
+- A first-level gate stays next to its enable logic and moves at most 50 um towards its loads.
+  It is an ICGx2 that drives a single buffer, so its output stays fast.
+- Under that buffer, levels of BUFx16f (at most eight loads within 120 um) and BUFx12 (at most
+  eight loads within 60 um) reach the second-level gates and the leaf buffers of the registers
+  that have no second-level gate.
+- A second-level gate is an ICGx2 that also drives one buffer, with BUFx12 levels under it down to
+  its leaves.
+- A leaf is a BUFx6f for at most 20 registers within 25 um.
+- Each SRAM gate is an ICGx5 beside its SRAM's clock pin, which sits at the top of the pin channel.
+
+The branches are then balanced from the root down. Each tree cell's lateness is the latest mean
+arrival at SS of the registers under any leaf of its subtree. A subtree that is early gets BUFx2
+delay buffers, placed after its gate so that they are switched off with it. The target is the
+arrival that 97% of the registers reach, so a few late leaves do not delay the rest. Port
+registers of ``s_`` and ``t_`` count 25 ps late and SRAM clock pins 40 ps late, so they end that
+much early. Both take inputs that need hold delay (the ports have a minimum input delay of 0, and
+the SRAMs need 50 ps of hold on every input), and an early capture clock gives that delay back.
+
+Insertion delay of a register near the mean, behind both gate levels, at SS, from the
+placement-based estimate of the clock tree stage (exp14, runs record 14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - delay (ps)
+   * - port and pin buffer
+     - BUFx16f
+     - 33
+   * - trunk wire and trunk buffer, nine loads
+     - BUFx24
+     - 67
+   * - first-level gate
+     - ICGx2
+     - 52
+   * - levels to the second-level gate, one of them a delay buffer
+     - BUFx16f, BUFx2, BUFx16f, BUFx12
+     - 126
+   * - second-level gate
+     - ICGx2
+     - 27
+   * - BUFx12 level and leaf
+     - BUFx12, BUFx6f
+     - 62
+   * - total
+     -
+     - 367
+
+The mean arrival at the registers is held to at most 380 ps at SS by the design figures check.
+The stages take 25 to 67 ps each, so the tree allows about ten stages between the pin and a
+register. The estimate at the clock tree stage was 373 ps, and the routed layout gives 344 ps
+(run 14, sign-off). Release 1.0's tree fell the same way from its estimate (495 ps to 463 ps).
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's enable is launched by registers at the mean arrival and must reach the gate before the
+gate sees the next clock edge. The budget is therefore the period plus the gate's own clock
+arrival, less the mean arrival, the gate's setup time and the 30 ps setup uncertainty. With the
+first-level gates at the root (run 02), the gates saw the clock within a few tens of picoseconds
+while the registers were at 517 ps, and the enables also crossed the die, which gave -868 ps. In
+this tree the first-level gates see the clock at 93 to 115 ps at SS and the registers at 344 ps
+(run 14), so an enable has about 700 ps less the gate's setup time. The tightest is the input
+group's gate, whose enable comes from ``s_valid`` with 450 ps already spent outside (+36.9 ps in
+run 14, against +22.8 ps in release 1.0). Its gate therefore stays near the west edge, next to the
+``s_`` pins. The SRAM gates see the clock at 255 to 273 ps, because their trunk carries the SRAMs'
+lead and its delay buffers, and their enables keep at least +158 ps.
+
+Scan chains and hold
+~~~~~~~~~~~~~~~~~~~~
+
+Registers on one gated clock net follow each other in a scan chain (``flow/scan_stitch.tcl``), so
+a shift path shares the tree down to that net's gate. With the chains ordered by location, about
+4,000 of 7,103 hold buffers of release 1.0 sat on scan paths between registers of different
+gates, because on-chip variation acts on the whole of two branches that part at the root. The
+clock tree stage repairs hold to a margin of 5 ps, since the branches are balanced before
+repair.
 
 Power budget
 ------------
@@ -571,7 +659,8 @@ Scan
 - 32 chains of at most 400 flops (room for 12,800), each in one clock domain, so no lockup latch
   is needed
 - the ring's flops on separate chains (its 731-bit chain and control need two)
-- stitched by placement after global placement
+- stitched after global placement, the registers of each gated clock net one after another and
+  the nets in order from west to east
 - synchronisers and reset synchronisers off the chains
 - clock gates are ICG cells with SE from ``scan_en``, so the gates are open in shift
 - the scan ports are in the RTL, with ``scan_out`` tied low until stitching

@@ -55,5 +55,6 @@ Routed rebuild
 The routed figures equal run 05's (setup -18.0 ps, hold -4.4 ps at FF, the same 65 slew pins),
 and ``signoff run --only gatesim,power,ir,slack,electrical,clocks,routing,parasitics`` on it
 (a configuration copy pointing at ``build/dcu2``) passed gate-level simulation of all eleven runs
-on both netlists, power (73.4 mW, of which 43.0 mW is the SRAMs' Liberty power, an estimate) and
-static IR drop (1.35%, 9.45 mV). Their rows left ``signoff/pending``.
+on both netlists, power (73.4 mW, of which 43.0 mW is the SRAMs: their Liberty power of about
+11 mW, an estimate, plus the 4 mW for each SRAM that sign-off adds) and static IR drop (1.35%,
+9.45 mV). Their rows left ``signoff/pending``.

@@ -149,3 +149,24 @@ is an estimate.
      - 0
      - 9,546 cells, 74,486 placed cells
      - 12-closure.rst; runs/signoff.csv
+   * - exp14 tree versions and variants, clock tree stage and global route only
+     - 52a6d74 and the uncommitted edits before it
+     - global route
+     - +3.1 (global route)
+     - 0
+     - +5.7 (global route)
+     - 0
+     - not routed
+     - not measured
+     - 14-designed-tree.rst
+   * - 14 clock tree designed from the gates, one ``make signoff`` call from a clean clone, then
+       the release run
+     - dbbcf0d; release run on fccd470
+     - GDS, whole sign-off run (``rebuilt`` failed on release 1.0's views), release run
+     - +19.4 (sign-off, SS)
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9,055 cells, 69,329 placed cells
+     - 14-designed-tree.rst; runs/signoff.csv
