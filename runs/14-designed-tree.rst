@@ -452,5 +452,14 @@ The clock tree's full-load power fell by 2.5 mW and the hold buffers' by 0.7 mW.
 at 58.8% because the constant part fell too: the idle clock tree draws 0.32 mW against 0.59 mW,
 mostly because its delay buffers sit after the gates (0.02 mW against 0.15 mW at idle).
 
+The three new bounds of the project's checks were first run on run 13's final database, where
+each fails as it must::
+
+    FAIL design_figures: 7103 hold buffers, above 3500; mean clk arrival 463.2 ps at SS, above 380 ps
+    FAIL power_ratio: full load takes 24.146 mW at SS, above 22.9 mW
+
+CI (``.ci/run``, ``make -j2 ci`` from a clean clone with an empty HOME) passed on 9b851c8 in about
+13 minutes.
+
 Not checked in this run: the ``shift`` mode power, and the DRC deck beyond the windows that
 sign-off runs.
