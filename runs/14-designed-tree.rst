@@ -452,6 +452,21 @@ The clock tree's full-load power fell by 2.5 mW and the hold buffers' by 0.7 mW.
 at 58.8% because the constant part fell too: the idle clock tree draws 0.32 mW against 0.59 mW,
 mostly because its delay buffers sit after the gates (0.02 mW against 0.15 mW at idle).
 
+Run 15
+------
+
+The same ``make signoff SIGNOFF_FLAGS=--record`` call, 8 threads, from a clean clone of fccd470
+(run 14's views committed) with an empty build folder. Its clock tree, final database and views
+are byte-identical to run 14's, and its recorded figures equal the committed ones. Sign-off ends
+in one call::
+
+    SIGNOFF PASS dcu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with ``rebuilt`` passing against the committed views. All four of the project's checks passed in
+the same call (power check 21.036 mW at full load, half load 58.8%, idle 3.5% at SS), and ``make``
+exited 0. The stages ran slower than run 14's (route 27
+minutes, first ECO pass 29) because CI and run 14's release run shared the machine.
+
 The three new bounds of the project's checks were first run on run 13's final database, where
 each fails as it must::
 

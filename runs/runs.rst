@@ -170,3 +170,13 @@ is an estimate.
      - 0
      - 9,055 cells, 69,329 placed cells
      - 14-designed-tree.rst; runs/signoff.csv
+   * - 15 the same call from a clean clone of fccd470, with run 14's views committed
+     - fccd470
+     - GDS, whole sign-off run
+     - +19.4 (sign-off, SS)
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9,055 cells, 69,329 placed cells, final database identical to run 14's
+     - 14-designed-tree.rst
