@@ -31,8 +31,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # CLOCK TREE
-# CLOCK_TREE=designed builds the tree from the gates (clock_tree.tcl). The stock
-# builder with its patches below is the released flow.
+# CLOCK_TREE=designed, the default, builds the tree from the gates (clock_tree.tcl).
+# CLOCK_TREE=stock runs the stock builder with the patches below, as release 1.0 did.
 if {$::env(CLOCK_TREE) eq "designed"} {
     source $flow_dir/clock_tree.tcl
 } else {

@@ -13,6 +13,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# SPARE CELLS
+if {$::env(SPARES) eq "clusters"} {
+    source $flow_dir/spares.tcl
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

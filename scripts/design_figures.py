@@ -15,6 +15,12 @@ FLOP = re.compile(r"^(DFF|SDF)")
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_BUFFER = re.compile(r"^(BUF|HB)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_(\d+)_")
+TIE = re.compile(r"^TIE")
+SPARE_SHARE_MIN = 1.0
+SPARE_FLOPS_MIN = 2
+SPARE_DISTANCE_MAX_UM = 30.0
+SAMPLE_STEP_UM = 0.5
 
 failures = []
 
@@ -81,11 +87,14 @@ def main():
     macro_area = 0.0
     flops = []
     hold_buffers = 0
+    clusters = collections.defaultdict(list)
+    macros = []
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / dbu / dbu
         if master.isBlock():
             macro_area += area
+            macros.append(inst.getBBox())
             continue
         if master.getType() == "CORE_WELLTAP":
             tap_area += area
@@ -98,7 +107,10 @@ def main():
             unplaced += 1
         if master.getName().endswith("_SL"):
             slvt += 1
-        if FLOP.match(master.getName()):
+        spare = SPARE.match(plain(inst.getName()))
+        if spare:
+            clusters[int(spare.group(1))].append(inst)
+        elif FLOP.match(master.getName()):
             flops.append(inst)
         if HOLD_BUFFER.match(plain(inst.getName())):
             hold_buffers += 1
@@ -121,6 +133,43 @@ def main():
     utilisation = 100.0 * (cell_area + tap_area + macro_area) / core_area
     density = 100.0 * (cell_area + tap_area) / (core_area - macro_area)
 
+    # SPARE CLUSTERS
+    # A cluster's mix counts its cells by master without the Vt flavour. Tie cells
+    # are part of the mix but not counted as spares.
+    mixes = collections.Counter()
+    spares = 0
+    thin = []
+    centres = []
+    for number, members in sorted(clusters.items()):
+        mix = collections.Counter(re.sub(r"_ASAP7_75t_\w+$", "", inst.getMaster().getName()) for inst in members)
+        mixes[tuple(sorted(mix.items()))] += 1
+        spares += sum(count for name, count in mix.items() if not TIE.match(name))
+        if sum(count for name, count in mix.items() if FLOP.match(name)) < SPARE_FLOPS_MIN:
+            thin.append(number)
+        boxes = [inst.getBBox() for inst in members]
+        centres.append((sum((box.xMin() + box.xMax()) / 2 for box in boxes) / len(boxes) / dbu,
+                        sum((box.yMin() + box.yMax()) / 2 for box in boxes) / len(boxes) / dbu))
+    spare_share = 100.0 * spares / cells
+
+    # Every row site outside the SRAMs is sampled at its centre, every half micron
+    # along the row and at both row ends.
+    farthest = (0.0, None)
+    step = int(SAMPLE_STEP_UM * dbu)
+    for row in block.getRows():
+        box = row.getBBox()
+        site_width = row.getSite().getWidth()
+        y = (box.yMin() + box.yMax()) / 2
+        points = list(range(box.xMin() + site_width // 2, box.xMax(), step)) + [box.xMax() - site_width // 2]
+        for x in points:
+            if any(m.xMin() <= x <= m.xMax() and m.yMin() <= y <= m.yMax() for m in macros):
+                continue
+            if centres:
+                distance = min(((x / dbu - cx) ** 2 + (y / dbu - cy) ** 2) ** 0.5 for cx, cy in centres)
+            else:
+                distance = float("inf")
+            if distance > farthest[0]:
+                farthest = (distance, (x / dbu, y / dbu))
+
     # TABLE
     rows = [
         ("flops", f"{len(flops)}", ""),
@@ -130,6 +179,10 @@ def main():
         ("SLVT share (%)", f"{slvt_share:.1f}", f"<= {SLVT_SHARE_MAX:.0f}"),
         ("cells against planned size of 76,000", f"{cells / PLANNED_CELLS:.2f}", "tracked"),
         ("hold buffers", f"{hold_buffers}", f"<= {HOLD_BUFFERS_MAX}"),
+        ("spare clusters", f"{len(clusters)}", ""),
+        ("spare cells, ties aside", f"{spares}", ""),
+        ("spare share of cells (%)", f"{spare_share:.2f}", f">= {SPARE_SHARE_MIN:.0f}"),
+        ("largest site to cluster (um)", f"{farthest[0]:.1f}", f"<= {SPARE_DISTANCE_MAX_UM:.0f}"),
         ("mean clk arrival at SS (ps)", f"{insertion:.1f}", f"<= {INSERTION_MAX_PS:.0f}"),
         ("cell area (um2)", f"{cell_area:.1f}", ""),
         ("tap area (um2)", f"{tap_area:.1f}", ""),
@@ -143,6 +196,10 @@ def main():
     print(f"{'figure':<34} {'value':>10}  limit")
     for name, value, limit in rows:
         print(f"{name:<34} {value:>10}  {limit}")
+    for mix, count in mixes.items():
+        print(f"cluster mix of {count} clusters: " + ", ".join(f"{name} {number}" for name, number in mix))
+    if farthest[1]:
+        print(f"farthest site from a cluster at ({farthest[1][0]:.2f}, {farthest[1][1]:.2f}) um")
     if ungated:
         print("ungated flops by top-level instance:")
         for name, count in ungated.most_common(12):
@@ -159,6 +216,15 @@ def main():
         failures.append(f"{hold_buffers} hold buffers, above {HOLD_BUFFERS_MAX}")
     if insertion > INSERTION_MAX_PS:
         failures.append(f"mean clk arrival {insertion:.1f} ps at SS, above {INSERTION_MAX_PS:.0f} ps")
+    if spare_share < SPARE_SHARE_MIN:
+        failures.append(f"{spares} spare cells, {spare_share:.2f}% of the cells, below {SPARE_SHARE_MIN:.0f}%")
+    if len(mixes) > 1:
+        failures.append(f"{len(mixes)} different cluster mixes")
+    if thin:
+        failures.append(f"{len(thin)} clusters with fewer than {SPARE_FLOPS_MIN} flops, the first spare_{thin[0]:02d}")
+    if farthest[0] > SPARE_DISTANCE_MAX_UM:
+        failures.append(f"a row site lies {farthest[0]:.1f} um from the nearest spare cluster, "
+                        f"above {SPARE_DISTANCE_MAX_UM:.0f} um")
     if slvt_share > SLVT_SHARE_MAX:
         failures.append(f"SLVT share {slvt_share:.1f}% above {SLVT_SHARE_MAX:.0f}%")
     if failures:

@@ -23,6 +23,7 @@ COMBINATIONAL = (r"^(INV|BUF|CKINV|AND|OR|NAND|NOR|XOR|XNOR|AOI?\d|OAI?\d|A2O1A1
                  r"\w*_ASAP7_75t_S?[RL]$")
 RULES = (
     ("sram", r"^fakeram_256x128$", r"\.u_macro$"),
+    ("spare", r"_ASAP7_75t_", r"^spare_\d+_"),
     ("physical", r"^(DECAP|FILLER|TAPCELL)\w*_ASAP7_75t_", r"^(FILLER_|TAP_|PHY_EDGE_ROW_)"),
     ("clock_gate", r"^ICG\w*_ASAP7_75t_", r".*"),
     ("clock_buffer", r"^(BUF|INV|CKINV)\w*_ASAP7_75t_", r"^(clkbuf_|clkload\d+$|clock_split_\d+$|clock_(root|trunk|repeater|mid|leaf)_\d+$)"),
@@ -48,6 +49,7 @@ LINES = (
     ("repair buffers", 1, ("repair_buffer",)),
     ("hold buffers", 1, ("hold_buffer",)),
     ("port buffers", 0, ("port_buffer",)),
+    ("spare cells and their ties", 0, ("spare",)),
     ("fill, decap and tap cells", 0, ("physical",)),
 )
 CELL_GROUPS = tuple(group for group, _, _ in RULES if group != "sram")

@@ -201,6 +201,7 @@ def main():
     lengths = [chain["length"] for chain in chains]
     print(f"{len(chains)} chains, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}, "
           f"{shifts} shifts at 10 ns, {time.time() - start:.0f} s")
+    print(f"{len(traced['spare'])} unused spare flops, off the chains with their scan enable tied low")
     if len(chains) != CHAIN_COUNT:
         failures.append(f"{len(chains)} chains in the table, expected {CHAIN_COUNT}")
     if traced["off_chain"]:

@@ -10,6 +10,8 @@ SCAN_FLOP = re.compile(r"^SDFH")
 INVERTER = re.compile(r"^(INV|CKINV)")
 BUFFER = re.compile(r"^(BUF|HB)")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE = re.compile(r"^spare_\d+_")
+TIE = re.compile(r"^TIELO")
 
 
 def plain(name):
@@ -139,9 +141,20 @@ def main():
         })
 
     # FLOPS OFF THE CHAINS
-    off = [plain(inst.getName()) for inst in block.getInsts()
-           if SCAN_FLOP.match(inst.getMaster().getName()) and inst.getName() not in on_chains]
-    pathlib.Path(summary).write_text(json.dumps({"chains": chains, "off_chain": off}, indent=1))
+    # An unused spare flop keeps its scan enable on its cluster's tie cell. Once a
+    # fix takes it, it counts as any other flop.
+    off = []
+    spares = []
+    for inst in block.getInsts():
+        if not SCAN_FLOP.match(inst.getMaster().getName()) or inst.getName() in on_chains:
+            continue
+        _, driver = single_driver(inst.findITerm("SE").getNet())
+        if SPARE.match(plain(inst.getName())) and driver is not None \
+                and TIE.match(driver.getInst().getMaster().getName()):
+            spares.append(plain(inst.getName()))
+        else:
+            off.append(plain(inst.getName()))
+    pathlib.Path(summary).write_text(json.dumps({"chains": chains, "off_chain": off, "spare": spares}, indent=1))
 
 
 main()
