@@ -16,12 +16,12 @@ define check_run
 	@set -o pipefail; $(2) 2>&1 | grep -v -e "^swig/python detected" -e "ORD-0039" | tee $(CHECKS_DIR)/$(1).txt
 endef
 
-.PHONY: checks check-scan check-reset check-power check-figures
+.PHONY: checks check-scan check-reset check-power check-shift-power check-figures
 
 # Every check runs, and the first failure is reported at the end.
 checks:
 	@status=0; \
-	for target in check-figures check-reset check-scan check-power; do \
+	for target in check-figures check-reset check-scan check-power check-shift-power; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -36,6 +36,11 @@ check-reset: $(RESET_NETLISTS)
 # Without CHECK_SPEF the wires are estimated from placement.
 check-power: $(CHECK_DATABASE)
 	$(call check_run,power_ratio,python3 scripts/power_ratio.py $(CHECK_DATABASE) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --out $(CHECKS_DIR)/power)
+
+# Shift-mode power and its static drop, from the activity of a scan shift run of
+# the netlist at 10 ns. About 7 minutes, most of it in the Verilator build.
+check-shift-power: $(CHECK_DATABASE)
+	$(call check_run,shift_power,python3 scripts/shift_power.py $(CHECK_DATABASE) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --chains $(CHECK_CHAINS) --out $(CHECKS_DIR)/shift_power)
 
 # The clock report at SS gives the mean clk arrival that the design figures hold.
 check-figures: $(CHECK_DATABASE)
