@@ -79,6 +79,7 @@ foreach left [lrange $rams 0 end-1] right [lrange $rams 1 end] {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tie_master [$db findMaster $spare_tie]
 set cluster 0
+set untouchable {}
 foreach centre $centres {
     lassign $centre centre_x centre_y
     set prefix [format "spare_%02d" $cluster]
@@ -106,7 +107,7 @@ foreach centre $centres {
     $tie setLocation [expr {round($centre_x)}] [expr {$y - $row_height}]
     $tie setPlacementStatus PLACED
     [$tie findITerm L] connect $low
-    $tie setDoNotTouch 1
+    lappend untouchable $tie
 
     set serial {}
     set placed 0
@@ -119,13 +120,13 @@ foreach centre $centres {
         $inst setPlacementStatus PLACED
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
                 $iterm connect $low
             }
         }
         # A dont_touch flop stops the clock tree builder, so flops stay free.
         if {![regexp {^S?DFF|^SDF} [$master getName]]} {
-            $inst setDoNotTouch 1
+            lappend untouchable $inst
         }
         incr x [$master getWidth]
         incr placed [$master getWidth]
@@ -135,7 +136,13 @@ foreach centre $centres {
             set placed 0
         }
     }
-    $low setDoNotTouch 1
+    lappend untouchable $low
     incr cluster
+}
+
+# global_connect skips dont_touch cells, so the supplies are joined first.
+global_connect
+foreach object $untouchable {
+    $object setDoNotTouch 1
 }
 puts "$cluster spare clusters, [llength $centres] places, $channels pin channels"

@@ -68,7 +68,3 @@ built = "build/dcu/views/dcu_ss.lib"
 committed = "views/dcu_ff.lib"
 built = "build/dcu/views/dcu_ff.lib"
 
-[[allow]]
-what = "undriven"
-names = ["spare_*_SDFHx1_*.CLK"]
-reason = "an unused spare flip-flop keeps its clock pin on its cluster's tie cell, off the clock tree, until a metal-only fix clocks it"
