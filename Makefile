@@ -4,10 +4,16 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 THREADS ?= 8
 # CLOCK_TREE=stock rebuilds release 1.0's clock tree and scan order.
 CLOCK_TREE ?= designed
+# SPARES=clusters adds the spare cell clusters after global placement, and the
+# metal-only ECO of eco/edits.tsv then makes the released database.
+SPARES ?= clusters
+ECO_EDITS ?= eco/edits.tsv
+RELEASE_STAGE := $(if $(filter clusters,$(SPARES)),9_eco_metal,8_final)
 SIGNOFF_CONFIG ?= signoff/dcu.toml
+ECO_SIGNOFF_CONFIG ?= signoff/dcu_eco.toml
 SIGNOFF_FLAGS ?=
 
-export FLOW_HOME BUILD_DIR RTL_FILES THREADS CLOCK_TREE
+export FLOW_HOME BUILD_DIR RTL_FILES THREADS CLOCK_TREE SPARES RELEASE_STAGE
 export TMPDIR := /tmp
 SHELL := /bin/bash
 
@@ -72,7 +78,7 @@ $(B)/4_global_place.odb: $(B)/global_place.stamp
 place: $(B)/5_place.odb
 
 $(B)/place.stamp: $(B)/4_global_place.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/place.tcl flow/dcu_func.sdc $<
+	@$(STAMP) $@ $(COMMON) flow/place.tcl flow/dcu_func.sdc $(if $(filter clusters,$(SPARES)),flow/spares.tcl spares=$(SPARES)) $<
 
 $(B)/5_place.odb: $(B)/place.stamp
 	$(call stage,5_place,$(OPENROAD) flow/place.tcl)

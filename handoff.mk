@@ -3,9 +3,11 @@ CHECKS_DIR ?= build/checks
 FLOW_HOME ?= /opt/orfs/flow
 HANDOFF_RUN ?=
 PORTS_DOC ?= doc/integration_ports.rst
+SPARES_DOC ?= doc/integration_spares.rst
+RELEASE_STAGE ?= 8_final
 
 SHELL := /bin/bash
-export FLOW_HOME
+export FLOW_HOME RELEASE_STAGE
 
 HANDOFF := $(BUILD_DIR)/handoff
 HANDOFF_LOGS := $(BUILD_DIR)/logs
@@ -30,13 +32,13 @@ endef
 # HAND-OFF SET
 # The rules name the final GDS and the views, so the Makefile's stages run
 # first where they are out of date.
-handoff: $(BUILD_DIR)/reports/handoff_readback.txt
+handoff: $(BUILD_DIR)/reports/handoff_readback.txt $(if $(filter 9_eco_metal,$(RELEASE_STAGE)),$(BUILD_DIR)/reports/spare_table.txt)
 
-$(HANDOFF)/dcu.gds: $(BUILD_DIR)/8_final.gds
+$(HANDOFF)/dcu.gds: $(BUILD_DIR)/$(RELEASE_STAGE).gds
 	$(call handoff_copy,$<)
 
-$(HANDOFF)/dcu.spef: $(BUILD_DIR)/8_final.gds
-	$(call handoff_copy,$(BUILD_DIR)/8_final.spef)
+$(HANDOFF)/dcu.spef: $(BUILD_DIR)/$(RELEASE_STAGE).gds
+	$(call handoff_copy,$(BUILD_DIR)/$(RELEASE_STAGE).spef)
 
 $(HANDOFF)/dcu.lef: $(BUILD_DIR)/views/dcu.lef
 	$(call handoff_copy,$<)
@@ -51,11 +53,11 @@ $(HANDOFF)/dcu_shift.sdc: $(BUILD_DIR)/views/dcu_shift.sdc
 $(HANDOFF)/dcu_%.lib: $(BUILD_DIR)/views/dcu_%.lib
 	$(call handoff_copy,$<)
 
-$(HANDOFF)/dcu_scan_stages.tsv: $(BUILD_DIR)/8_final.gds
+$(HANDOFF)/dcu_scan_stages.tsv: $(BUILD_DIR)/$(RELEASE_STAGE).gds
 	$(call handoff_copy,$(BUILD_DIR)/scan_chains.tsv)
 
 # NETLIST AND SCAN CHAINS
-$(HANDOFF)/dcu.v $(HANDOFF)/dcu_scan_chains.tsv &: $(BUILD_DIR)/8_final.gds scripts/handoff_netlist.tcl
+$(HANDOFF)/dcu.v $(HANDOFF)/dcu_scan_chains.tsv &: $(BUILD_DIR)/$(RELEASE_STAGE).gds scripts/handoff_netlist.tcl
 	@mkdir -p $(HANDOFF)
 	$(call handoff_run,handoff_netlist,BUILD_DIR=$(BUILD_DIR) HANDOFF_DIR=$(HANDOFF) openroad -no_init -exit scripts/handoff_netlist.tcl)
 	@tail -2 $(HANDOFF_LOGS)/handoff_netlist.log
@@ -64,20 +66,20 @@ $(HANDOFF)/dcu.v $(HANDOFF)/dcu_scan_chains.tsv &: $(BUILD_DIR)/8_final.gds scri
 # The power check runs here only where it has not run on this build. Its own
 # copy of the netlist must equal the final one, or the reports would describe
 # another database (checks.mk defaults to the placed one).
-$(CHECKS_DIR)/power/netlist.v: $(BUILD_DIR)/8_final.gds
+$(CHECKS_DIR)/power/netlist.v: $(BUILD_DIR)/$(RELEASE_STAGE).gds
 	$(MAKE) --no-print-directory -f checks.mk check-power BUILD_DIR=$(BUILD_DIR) CHECKS_DIR=$(CHECKS_DIR) \
-		CHECK_DATABASE=$(BUILD_DIR)/8_final.odb CHECK_SPEF=$(BUILD_DIR)/8_final.spef
+		CHECK_DATABASE=$(BUILD_DIR)/$(RELEASE_STAGE).odb CHECK_SPEF=$(BUILD_DIR)/$(RELEASE_STAGE).spef
 
 $(POWER_REPORTS) &: $(CHECKS_DIR)/power/netlist.v scripts/power_report.py
-	@cmp -s $(CHECKS_DIR)/power/database.v $(BUILD_DIR)/8_final.v || \
-		{ echo "FAIL $(CHECKS_DIR)/power was not made from $(BUILD_DIR)/8_final.odb"; exit 1; }
+	@cmp -s $(CHECKS_DIR)/power/database.v $(BUILD_DIR)/$(RELEASE_STAGE).v || \
+		{ echo "FAIL $(CHECKS_DIR)/power was not made from $(BUILD_DIR)/$(RELEASE_STAGE).odb"; exit 1; }
 	rm -rf $(HANDOFF)/power
 	$(call handoff_run,handoff_power,python3 scripts/power_report.py --power-dir $(CHECKS_DIR)/power --netlist $(CHECKS_DIR)/power/netlist.v --out $(HANDOFF)/power)
 	@ls $(POWER_REPORTS) > /dev/null
 
 # MANIFEST AND READ-BACK
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(POWER_REPORTS) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD_DIR) --run "$(HANDOFF_RUN)"
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD_DIR) --run "$(HANDOFF_RUN)" --stage $(RELEASE_STAGE)
 
 # The read-back runs in a fresh OpenROAD session and writes the port tables of
 # the integration notes.
@@ -86,5 +88,14 @@ $(BUILD_DIR)/reports/handoff_readback.txt: $(HANDOFF)/MANIFEST scripts/handoff_r
 	@HANDOFF_DIR=$(HANDOFF) HANDOFF_RUN="$(HANDOFF_RUN)" PORTS_DOC=$(PORTS_DOC) READBACK_REPORT=$@.tmp \
 		openroad -no_init -exit scripts/handoff_readback.tcl > $(HANDOFF_LOGS)/handoff_readback.log 2>&1 || \
 		{ cat $@.tmp; tail -3 $(HANDOFF_LOGS)/handoff_readback.log; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
+
+# SPARE CLUSTERS
+# The cluster table of the integration notes, from the released database.
+$(BUILD_DIR)/reports/spare_table.txt: $(BUILD_DIR)/$(RELEASE_STAGE).gds scripts/spare_table.py
+	@mkdir -p $(dir $@)
+	@set -o pipefail; openroad -python -exit scripts/spare_table.py $(BUILD_DIR)/$(RELEASE_STAGE).odb "$(HANDOFF_RUN)" \
+		$(SPARES_DOC) 2>&1 | grep -v -e "^swig/python detected" -e "ORD-0039" > $@.tmp || { cat $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@cat $@

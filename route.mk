@@ -1,4 +1,4 @@
-.PHONY: cts route eco vt finish views gds image-final signoff
+.PHONY: cts route eco vt finish eco-metal views gds image-final signoff
 
 # CLOCK TREE
 cts: $(B)/6_cts.odb
@@ -60,21 +60,33 @@ $(B)/8_final.gds: $(B)/finish.stamp
 
 gds: $(B)/8_final.gds
 
+# METAL-ONLY ECO
+# The edit list takes spare cells on the finished base and routes only the nets
+# that it changes. Cells, fill and ties keep their places.
+eco-metal: $(B)/9_eco_metal.gds
+
+$(B)/eco_metal.stamp: $(B)/8_final.gds FORCE
+	@$(STAMP) $@ $(COMMON) flow/eco_metal.tcl flow/stream_gds.py flow/dcu_func.sdc $(ECO_EDITS) $(B)/8_final.odb
+
+$(B)/9_eco_metal.gds: $(B)/eco_metal.stamp
+	$(call stage,9_eco_metal,ECO_EDITS=$(ECO_EDITS) $(OPENROAD) flow/eco_metal.tcl)
+	$(call stage,9_gds,klayout -zz -r flow/stream_gds.py -rd def_file=$(B)/9_eco_metal.def -rd gds_file=$@)
+
 # PICTURE OF THE ROUTED LAYOUT
-image-final: $(B)/reports/8_final.png
+image-final: $(B)/reports/$(RELEASE_STAGE).png
 
-$(B)/image_final.stamp: $(B)/8_final.gds FORCE
-	@$(STAMP) $@ flow/layout_image.py $(B)/8_final.def
+$(B)/image_final.stamp: $(B)/$(RELEASE_STAGE).gds FORCE
+	@$(STAMP) $@ flow/layout_image.py $(B)/$(RELEASE_STAGE).def
 
-$(B)/reports/8_final.png: $(B)/image_final.stamp
-	$(call stage,image_final,klayout -zz -r flow/layout_image.py -rd def_file=$(B)/8_final.def -rd image=$@ -rd routed=1)
+$(B)/reports/$(RELEASE_STAGE).png: $(B)/image_final.stamp
+	$(call stage,image_final,klayout -zz -r flow/layout_image.py -rd def_file=$(B)/$(RELEASE_STAGE).def -rd image=$@ -rd routed=1)
 
 # HAND-OFF VIEWS
 # Each Liberty corner is written in a session of its own.
 views: $(B)/views/dcu.lef $(B)/views/dcu_shift.sdc $(B)/views/dcu_ss.lib $(B)/views/dcu_ff.lib
 
-$(B)/views.stamp: $(B)/8_final.gds FORCE
-	@$(STAMP) $@ $(COMMON) flow/views.tcl flow/dcu_func.sdc flow/dcu_shift.sdc $(B)/8_final.odb
+$(B)/views.stamp: $(B)/$(RELEASE_STAGE).gds FORCE
+	@$(STAMP) $@ $(COMMON) flow/views.tcl flow/dcu_func.sdc flow/dcu_shift.sdc $(B)/$(RELEASE_STAGE).odb
 
 $(B)/views/dcu.lef: $(B)/views.stamp
 	$(call stage,views_lef,VIEW=lef_func $(OPENROAD) flow/views.tcl)
@@ -89,10 +101,24 @@ $(B)/views/dcu_ff.lib: $(B)/views.stamp
 	$(call stage,views_ff,VIEW=lib_fast $(OPENROAD) flow/views.tcl)
 
 # SIGN-OFF
-# The project's own checks run even when sign-off fails, and the target then fails.
-# The checks' line is kept apart from the sign-off run, since make -n executes
-# every line that holds $(MAKE).
+# The sign-off runs and the project's own checks run side by side, each into its
+# own log, and the target fails if any of them failed. With spares, the base and
+# the metal-only ECO result are each judged in full, the second also against the
+# base by its [frozen] table. The checks call make by name, so that make -n
+# does not start them.
+SIGNOFF_THREADS ?= 6
+ECO_SIGNOFF := $(if $(filter 9_eco_metal,$(RELEASE_STAGE)),signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff-eco -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS),true)
+
 signoff: views image-final
-	-signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(B)/signoff.status
-	@if [ -f checks.mk ]; then $(MAKE) --no-print-directory -f checks.mk checks CHECK_DATABASE=$(B)/8_final.odb CHECK_SPEF=$(B)/8_final.spef; fi
-	@test "$$(cat $(B)/signoff.status)" = 0
+	@rm -f $(B)/signoff.status $(B)/signoff_eco.status $(B)/checks.status
+	@echo "== signoff (logs/signoff.log, logs/signoff_eco.log, logs/checks.log)"
+	@{ signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+		> $(B)/logs/signoff.log 2>&1; echo $$? > $(B)/signoff.status; } & \
+	{ $(ECO_SIGNOFF) > $(B)/logs/signoff_eco.log 2>&1; echo $$? > $(B)/signoff_eco.status; } & \
+	{ if [ -f checks.mk ]; then make --no-print-directory -f checks.mk checks CHECK_DATABASE=$(B)/$(RELEASE_STAGE).odb \
+		CHECK_SPEF=$(B)/$(RELEASE_STAGE).spef; else true; fi > $(B)/logs/checks.log 2>&1; echo $$? > $(B)/checks.status; } & \
+	wait
+	@grep -h -e "^PASS\|^FAIL\|^ERROR\|SIGNOFF" $(B)/logs/signoff.log $(B)/logs/signoff_eco.log || true
+	@grep -h -e "^PASS\|^FAIL" $(B)/logs/checks.log || true
+	@echo "sign-off $$(cat $(B)/signoff.status), ECO sign-off $$(cat $(B)/signoff_eco.status), checks $$(cat $(B)/checks.status)"
+	@test "$$(cat $(B)/signoff.status)$$(cat $(B)/signoff_eco.status)$$(cat $(B)/checks.status)" = 000

@@ -8,17 +8,18 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # ORIGINS
-# Each file of the set, the build file it comes from and what wrote that.
+# Each file of the set, the build file it comes from and what wrote that. STAGE
+# is the released database: 8_final, or 9_eco_metal after the metal-only ECO.
 ORIGINS = {
-    "dcu.gds": ("8_final.gds", "make gds: flow/finish.tcl, flow/stream_gds.py"),
+    "dcu.gds": ("STAGE.gds", "make gds or eco-metal: flow/finish.tcl or flow/eco_metal.tcl, flow/stream_gds.py"),
     "dcu.lef": ("views/dcu.lef", "make views: flow/views.tcl"),
-    "dcu.v": ("8_final.odb", "make handoff: scripts/handoff_netlist.tcl"),
-    "dcu.spef": ("8_final.spef", "make finish: flow/finish.tcl"),
+    "dcu.v": ("STAGE.odb", "make handoff: scripts/handoff_netlist.tcl"),
+    "dcu.spef": ("STAGE.spef", "make finish or eco-metal: flow/finish.tcl or flow/eco_metal.tcl"),
     "dcu_ss.lib": ("views/dcu_ss.lib", "make views: flow/views.tcl"),
     "dcu_ff.lib": ("views/dcu_ff.lib", "make views: flow/views.tcl"),
     "dcu_func.sdc": ("views/dcu_func.sdc", "make views: flow/views.tcl"),
     "dcu_shift.sdc": ("views/dcu_shift.sdc", "make views: flow/views.tcl"),
-    "dcu_scan_chains.tsv": ("scan_chains.tsv, 8_final.odb", "make handoff: scripts/handoff_netlist.tcl"),
+    "dcu_scan_chains.tsv": ("scan_chains.tsv, STAGE.odb", "make handoff: scripts/handoff_netlist.tcl"),
     "dcu_scan_stages.tsv": ("scan_chains.tsv", "make global_place: flow/scan_stitch.tcl"),
 }
 POWER_ORIGIN = ("power check folder", "make handoff: scripts/power_report.py")
@@ -44,6 +45,7 @@ def main():
     parser.add_argument("--handoff", type=pathlib.Path, required=True)
     parser.add_argument("--build", type=pathlib.Path, required=True)
     parser.add_argument("--run", default="")
+    parser.add_argument("--stage", default="8_final")
     arguments = parser.parse_args()
 
     manifest = arguments.handoff / "MANIFEST"
@@ -66,7 +68,7 @@ def main():
     commit = git("rev-parse", "HEAD").strip()
     changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
     state = f"dirty, {len(changed)} changed paths" if changed else "clean"
-    database = arguments.build / "8_final.odb"
+    database = arguments.build / f"{arguments.stage}.odb"
 
     lines = [
         "DCU hand-off set",
@@ -78,12 +80,13 @@ def main():
         lines.append(f"run       {arguments.run}")
     lines += [
         f"build     {arguments.build.resolve()}",
-        f"database  8_final.odb, sha256 {sha256(database)}",
+        f"database  {arguments.stage}.odb, sha256 {sha256(database)}",
         "",
     ]
     rows = []
     for path, name in zip(files, names):
         source, maker = POWER_ORIGIN if name.startswith("power/") else ORIGINS[name]
+        source = source.replace("STAGE", arguments.stage)
         rows.append((name, str(path.stat().st_size), sha256(path), f"{source} ({maker})"))
     header = ("file", "bytes", "sha256", "made from")
     widths = [max(len(row[column]) for row in [header, *rows]) for column in range(3)]

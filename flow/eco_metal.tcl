@@ -1,0 +1,258 @@
+source [file dirname [info script]]/common.tcl
+
+set base $build/8_final
+set stage 9_eco_metal
+set edits_file $::env(ECO_EDITS)
+read_db $base.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+set_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+read_spef -corner slow $base.spef
+read_spef -corner fast $base.spef
+read_constraints $flow_dir/dcu_func.sdc
+read_spef -corner slow $base.spef
+read_spef -corner fast $base.spef
+
+# EDIT LIST
+# One edit a line: number, kind, pin, spare kind, count, reason. A hold edit puts
+# count spares in series ahead of the pin. An isolate edit moves the loads named
+# in the pin field (comma separated) behind one spare, driven from their net.
+set edits {}
+set handle [open $edits_file]
+set number 0
+while {[gets $handle line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+        error "$edits_file:$number: expected 6 tab-separated fields, found [llength $fields]"
+    }
+    lassign $fields edit kind pins spare count reason
+    if {$kind ni {hold isolate} || ![string is integer -strict $count] || $count < 1} {
+        error "$edits_file:$number: cannot read edit $edit"
+    }
+    set iterms {}
+    foreach name [split $pins ,] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            error "$edits_file:$number: pin $name matches [llength $pin] pins"
+        }
+        lappend iterms [sta::sta_to_db_pin $pin]
+    }
+    lappend edits [list $edit $kind $iterms $spare $count]
+}
+close $handle
+if {![llength $edits]} {
+    error "$edits_file holds no edit"
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc endpoint_slacks {iterm} {
+    set pin [get_pins [pin_name $iterm]]
+    set hold [get_property [lindex [find_timing_paths -through $pin -path_delay min -corner fast] 0] slack]
+    set setup [get_property [lindex [find_timing_paths -through $pin -path_delay max -corner slow] 0] slack]
+    return [list $hold $setup]
+}
+
+# SLACK BEFORE
+# An isolate edit is judged on the loads that stay on the net as well.
+set before {}
+foreach item $edits {
+    lassign $item edit kind iterms
+    set watched $iterms
+    if {$kind eq "isolate"} {
+        foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+            if {[$iterm isInputSignal] && $iterm ni $iterms} {
+                lappend watched $iterm
+            }
+        }
+    }
+    foreach iterm $watched {
+        dict set before $edit [pin_name $iterm] [endpoint_slacks $iterm]
+    }
+}
+set summary_before [list [worst_slack -corner slow -max] [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
+
+# FREE SPARES
+# A spare is free while every input sits on its cluster's tie net and its output
+# is open.
+proc is_free {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL"} {
+                return 0
+            }
+        } elseif {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc nearest_spare {kind x y} {
+    set best ""
+    set best_distance 0
+    foreach inst [$::block getInsts] {
+        if {![regexp "^spare_\[0-9\]+_${kind}_\[0-9\]+\$" [$inst getName]] || ![is_free $inst]} continue
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no free spare $kind is left"
+    }
+    return $best
+}
+
+proc take_spare {inst} {
+    set tie ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set tie [$iterm getNet]
+        }
+    }
+    $tie setDoNotTouch 0
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+        }
+    }
+    dict set ::touched [$tie getName] $tie
+    return $tie
+}
+
+proc pin_centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# EDITS
+set touched {}
+set used {}
+set ties {}
+set new_nets 0
+global_route -start_incremental
+foreach item $edits {
+    lassign $item edit kind iterms spare count
+    set net [[lindex $iterms 0] getNet]
+    foreach iterm $iterms {
+        if {[$iterm getNet] ne $net} {
+            error "edit $edit: the pins of an isolate edit must share one net"
+        }
+    }
+    dict set touched [$net getName] $net
+    lassign [pin_centre $iterms] x y
+    set driven $net
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [nearest_spare $spare $x $y]
+        lappend ties [take_spare $inst]
+        set output [incr new_nets]
+        set next [odb::dbNet_create $block eco_metal_net_$output]
+        $next setSigType SIGNAL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $driven
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $next
+            }
+        }
+        $inst setDoNotTouch 1
+        dict set touched [$next getName] $next
+        lappend used [list $edit [$inst getName]]
+        set driven $next
+        lassign [pin_centre [list [lindex [$inst getITerms] 0]]] x y
+    }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $driven
+    }
+}
+foreach tie $ties {
+    $tie setDoNotTouch 1
+}
+puts "[llength $used] spares taken, [dict size $touched] nets to route again"
+
+# ROUTING
+# Only the touched nets lose their wires. Cells, fill and ties stay where they are.
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt
+set report $build/reports/${stage}_drc.rpt
+file delete -force $report
+utl::teeStringBegin
+detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+set output [utl::teeStringEnd]
+set counts [regexp -all -inline {Number of violations = ([0-9]+)} $output]
+if {![llength $counts]} {
+    error "detailed_route reported no violation count"
+}
+if {[lindex $counts end] != 0} {
+    error "[lindex $counts end] router violations after the metal-only ECO, see $report"
+}
+global_connect
+
+# DATABASE, NETLIST AND PARASITICS
+# As in the finish stage, the database is written before extraction.
+write_db $build/$stage.odb
+write_def $build/$stage.def
+write_verilog $build/$stage.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$stage.spef
+read_spef -corner slow $build/$stage.spef
+read_spef -corner fast $build/$stage.spef
+read_constraints $flow_dir/dcu_func.sdc
+read_spef -corner slow $build/$stage.spef
+read_spef -corner fast $build/$stage.spef
+
+# REPORTS
+set handle [open $build/reports/${stage}_edits.txt w]
+puts $handle [format "%-5s %-56s %10s %10s %10s %10s" edit pin "hold FF" "after" "setup SS" "after"]
+dict for {edit pins} $before {
+    dict for {pin slacks} $pins {
+        lassign $slacks hold setup
+        lassign [endpoint_slacks [sta::sta_to_db_pin [get_pins $pin]]] hold_after setup_after
+        puts $handle [format "%-5s %-56s %10.1f %10.1f %10.1f %10.1f" $edit $pin $hold $hold_after $setup $setup_after]
+    }
+}
+puts $handle ""
+puts $handle "spares taken:"
+foreach entry $used {
+    puts $handle "  edit [lindex $entry 0]: [lindex $entry 1]"
+}
+puts $handle "nets routed again: [join [lsort [dict keys $touched]] {, }]"
+puts $handle ""
+puts $handle [format "%-36s %10s %10s" "" "base" "ECO"]
+foreach label {"setup WNS, slow (ps)" "hold WNS, fast (ps)" "hold WNS, slow (ps)"} \
+        value [list [worst_slack -corner slow -max] [worst_slack -corner fast -min] [worst_slack -corner slow -min]] \
+        start $summary_before {
+    puts $handle [format "%-36s %10.1f %10.1f" $label $start $value]
+}
+close $handle
+report_checks -path_delay max -corner slow -group_path_count 20 \
+    -fields {slew cap fanout input_pins} -digits 1 > $build/reports/${stage}_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 20 \
+    -fields {slew cap fanout input_pins} -digits 1 > $build/reports/${stage}_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${stage}_electrical.txt
+puts [exec cat $build/reports/${stage}_edits.txt]
