@@ -9,5 +9,6 @@ gds = "build/dcu/9_eco_metal.gds"
 [frozen]
 start = "build/dcu/8_final.odb"
 keep = ["base_layers", "pins", "outline", "logic"]
-layers = ["V1", "M2", "V2", "M3", "V3", "M4"]
+# Held unchanged: every layer above M5. The new wires and their vias use M1 to M5.
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "metal-only ECO with spare cells on the signed-off base, edit list in eco/edits.tsv"
