@@ -7,8 +7,10 @@ row along its north edge. These notes give what the chip team needs to place, po
 block. The behaviour at the ports is in the DCU interface note, and the floorplan and constraints
 in the DCU plan.
 
-Every figure below comes from the routed layout of run 14 (release 1.1) and says so. When the block is rebuilt,
-the figures are taken again from the new run, table by table. Figures that rest on the SRAM's
+Every figure below names the run that made it. Release 1.2 (run 16) adds spare cells and a
+metal-only ECO to release 1.1 (run 14). Its outline, pins, supply pins and scan chains are those
+of run 14, and its LEF abstract differs only in the comment line, so those tables keep run 14's
+name. When the block is rebuilt, the figures are taken again from the new run, table by table. Figures that rest on the SRAM's
 typical-only view are marked as estimates.
 
 Views
@@ -252,7 +254,9 @@ The tree is built from the block's clock gates (DCU plan, Clock tree): a buffer 
 trunk buffer over the first-level gates, each gate driving one buffer, and leaf buffers of at
 most 20 registers. It has 60 ps of skew in the sign-off report, and the port registers on
 ``clk`` lie within 31 ps of the mean arrival at every corner (run 14, sign-off). The worst
-register clock-pin slew is 37.4 ps at TT (run 14). The Liberty views give the earliest and
+register clock-pin slew is 37.4 ps at TT (run 14). In release 1.2 the mean ``clk`` arrival at SS
+is 344 ps, the skew 67 ps, the port registers lie within 40 ps of the mean, and the worst
+clock-pin slew is 33.6 ps (run 16, sign-off). The Liberty views give the earliest and
 latest arrival at the block's sinks as the clock-tree path of the ``clk`` pin (the generated
 tables below).
 
@@ -382,19 +386,20 @@ must be 0 in functional operation.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, 7,197 flops in all, and a load of every chain
 at once takes 367 shifts. ASAP7's scan flops have only an inverting output, so the data inverts at
 every stage, and the scan chain table gives each stage's polarity. The registers of each gated
-clock net follow each other in a chain. Shift timing holds with +645 ps of setup at SS and
-+8.9 ps of hold at FF (run 14, sign-off). No test patterns or fault coverage
+clock net follow each other in a chain. Shift timing holds with +642 ps of setup at SS and
++10.0 ps of hold at FF (run 16, sign-off of the released layout). The 80 spare flops are scan
+flops off the chains, with SI and SE tied low. No test patterns or fault coverage
 figures have been made.
 
 Power by mode
 -------------
 
-The figures come from the power reports of run 14, which take the final netlist with its
+The figures come from the power reports of run 16, which take the released netlist with its
 extracted parasitics and the activity of the testbench run for each load. Standard cells use the
 Liberty view of their corner. The SRAMs have only a typical view, which is also used at SS, so
 their figures are estimates.
 
-.. list-table:: Power at SS (run 14)
+.. list-table:: Power at SS (run 16)
    :header-rows: 1
 
    * - load
@@ -417,12 +422,12 @@ their figures are estimates.
      - 58.8% (limit 60%)
    * - idle
      - stream stopped, slice enabled, clock running
-     - 0.73
+     - 0.74
      - 1.03
      - 1.77
      - 3.5% (limit 12%)
 
-.. list-table:: Power at TT (run 14)
+.. list-table:: Power at TT (run 16)
    :header-rows: 1
 
    * - load
@@ -436,19 +441,46 @@ their figures are estimates.
      - 37.19
      - 100%
    * - half load
-     - 15.39
+     - 15.38
      - 6.48
-     - 21.87
+     - 21.86
      - 58.3% (limit 60%)
    * - idle
-     - 0.57
+     - 0.56
      - 1.03
-     - 1.60
+     - 1.59
      - 2.1% (limit 12%)
 
 At full load the clock tree takes 3.1 mW at SS (15% of the standard cells), and the standard cells
-leak 0.22 mW at SS and 0.02 mW at TT (run 14). The power of the ``shift`` mode has not been
-estimated.
+leak 0.22 mW at SS and 0.02 mW at TT (run 14). The 840 spare cells and ties leak 1.5 uW at SS
+(run 16, power check).
+
+In the ``shift`` mode both clocks run at 100 MHz with every clock gate open. The figures below come
+from 512 shifts of random data through all chains after they have filled, in a simulation of the
+released netlist (``scripts/shift_power.py``), with the ``shift`` SDC and the extracted parasitics.
+The static drop at that power is 0.13% on ``VDD`` and 0.17% on ``VSS`` at SS (0.63 V).
+
+.. list-table:: Power in the shift mode at 100 MHz (run 16, shift power check)
+   :header-rows: 1
+
+   * - group
+     - SS (mW)
+     - TT (mW)
+   * - standard cells
+     - 3.94
+     - 4.75
+   * - of it clock tree
+     - 0.58
+     - 0.71
+   * - of it registers
+     - 1.32
+     - 1.58
+   * - SRAMs, estimate
+     - 3.19
+     - 3.19
+   * - total
+     - 7.13
+     - 7.93
 
 SRAM power
 ~~~~~~~~~~
@@ -490,26 +522,58 @@ requirements. The chip should budget 32 mW for the SRAM row, which covers every 
 typical view, until the SRAMs have a characterised view. The 43.0 mW of sign-off counts the budget
 and the Liberty estimate together and is not a figure to add to the chip's budget.
 
-Known weaknesses
-----------------
+Spare cells and metal-only fixes
+--------------------------------
+
+The base layers hold 40 clusters of spare cells, so that a fix found after the base masks are
+made needs new masks for the metal and via layers only. A cluster has 19 spares and two ties
+(DCU plan, Spare cells). Every spare input is tied low by the cluster's TIELO and every output is
+open. The spare flops are scan flops with their clock, D, SI and SE pins on the tie, so they are
+outside the clock tree and the scan chains. No row site lies more than 21.6 um from a
+cluster (run 16, design figures check).
+
+A metal-only fix is applied by ``make eco-metal`` from an edit list in ``eco/``. The stage takes
+the nearest free spare of the named kind for each edit, moves the spare's inputs from the tie to
+the new nets, and routes only the nets that changed. It adds, moves, resizes and removes no cell,
+and leaves the fill and ties in place. The result is judged by its own sign-off run, whose
+``[frozen]`` table holds the base layers, pins, outline and logic against the base and every
+layer from V6 up. The fix of release 1.2 changed wires and vias on M1 to M5, and one via to M6.
+
+For a metal fix the chip team sends:
+
+- the failing path or the function to change, with the pin names of the released netlist
+  (``dcu.v``)
+- the corner and mode in which it fails, and the chip-level constraint or load that makes it fail
+- for a change of function, the changed RTL or a description that a testbench run can check
+
+The block team then writes the edit list, runs ``make signoff`` on it, which rebuilds the base
+from the released commit before the edits, and returns new GDS, netlist, SPEF and Liberty views. The LEF
+abstract does not change. A fix that uses a spare flop also changes the clock tree under that
+flop's leaf, and one that splices it into a chain changes the scan chain table.
+
+.. include:: integration_spares.rst
 
 Known weaknesses
 ----------------
 
-.. list-table:: Known weaknesses (run 14)
+.. list-table:: Known weaknesses (run 16 unless noted)
    :header-rows: 1
 
    * - item
      - figure
      - what it means for the chip
    * - hold at FF
-     - +8.9 ps, from ``u_packer.assembly[10]`` to ``u_packer.assembly[79]`` (a shift path), and
-       +9.3 ps from ``scan_in[11]``, a port path with 0 ps of minimum input delay
+     - +10.0 ps, from ``t_data[25]`` to ``u_loader.beat_data[25]``, a port path with 0 ps of
+       minimum input delay (+7.6 ps on a shift path in the base before the metal-only ECO)
      - more hold uncertainty on the block would break it, and any delay outside the block on
-       ``scan_in`` adds to the margin
+       ``t_data`` adds to the margin
    * - setup at SS
-     - +19.4 ps, from ``t_valid`` to ``u_loader.ready``
-     - the DMA's ``t_valid`` must stay within its 550 ps budget
+     - +20.1 ps, from ``gen_lane[3].u_lane.transport_difference_1[2]`` to
+       ``gen_lane[3].u_lane.x_b[11]``, inside the block
+     - none at the ports
+   * - port registers off the mean ``clk`` arrival
+     - 40.3 ps against the limit of 50 ps (30.8 ps in run 14)
+     - a chip clock that arrives later at the ``clk`` pin moves every port budget with it
    * - ``t_ready`` output setup at SS
      - +81.0 ps against its 550 ps budget and 10 fF (clock report session on the final SPEF)
      - the DMA's path from the pin must stay within the budget
@@ -522,17 +586,18 @@ Known weaknesses
      - 1,230 buffers, 0.19 mW at SS at full load (power check, per instance)
      - none at the ports, the power figures above include them
    * - ``shift`` mode power
-     - not estimated
-     - the chip has no power figure for the block while the chains shift
+     - 3.94 mW of standard cells at SS from zero-delay simulation, glitches not counted
+     - budget some margin over the figure for the test mode
    * - cell count
-     - 69,329 placed cells without taps and fill, 65,377 after synthesis, within the planned size
+     - 70,142 placed cells without taps and fill (760 spares and 80 ties among them), 65,377
+       after synthesis, within the planned size
        of about 76,000 (DCU plan, Planned size), against the first estimate of about 50,000
      - none at the fixed outline
    * - surviving mutants
-     - one in the sign-off of run 14, the reset value of the registered ``s_valid`` (control
-       mutants), proved equivalent by ``make formal-mutant``. Sign-off's own proof of
-       ``gen_lane[7].u_lane.align_valid`` held at 1 can end undecided on a loaded machine and
-       then counts as a survivor; ``make formal-mutant MUTANT=align_valid`` proves it equivalent
+     - two in the sign-off of run 16: the reset value of the registered ``s_valid`` (control
+       mutants), and ``gen_lane[7].u_lane.align_valid`` held at 1, whose proof in sign-off ends
+       undecided on a loaded machine (decided in run 14). ``make formal-mutant`` proves both
+       equivalent (``MUTANT=input_reset`` and ``MUTANT=align_valid``)
      - none at the ports, as far as is known
    * - layout checks
      - the sign-off DRC deck ran on 83 of the die's 414 windows (run 14), the SRAMs are black

@@ -652,6 +652,74 @@ x 630 mV = 18.9 mV. That is an effective resistance of at most 0.37 ohm from the
 SRAM pins, before any standard-cell current. The drop check of sign-off runs at the typical
 supply (0.7 V), where the same power is 45.7 mA against 21.0 mV, so we size the grid for 0.63 V.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells in the base layers let a fix after the base masks are made change metal and vias
+only. They are placed in clusters of one mix by ``flow/spares.tcl`` after global placement, and
+then legalized, repaired around and routed with the rest of the logic. A cluster serves the usual
+classes of metal fix:
+
+.. list-table:: Cluster mix (RVT)
+   :header-rows: 1
+
+   * - cells
+     - for
+   * - 4 BUFx2
+     - hold delay, one or two in series (about 12 ps each at FF)
+   * - 1 BUFx6f
+     - setup, to drive a long wire or to take loads off a critical net
+   * - 2 INVx1, 1 INVx2
+     - polarity fixes, and a buffer as an inverter pair
+   * - 2 NAND2x1, 2 NOR2x1, 1 AOI21x1, 1 OAI21x1, 1 AND2x2, 1 OR2x2, 1 XOR2x2
+     - one- and two-level logic fixes, such as a missing qualifier or an inverted compare
+   * - 2 SDFHx1
+     - a flop fix, such as a retimed or added register
+   * - 1 TIEHIx1, 1 TIELOx1
+     - a constant for a fix, and the tie of every spare input
+
+A cluster holds 19 spares and two ties, 8.6 um of row (2.32 um2). We take the spares as cells
+without the ties, so 40 clusters give 760 spares, about 1.1% of the placed cells.
+
+Every row site must lie within 30 um of a cluster, so that a spare is never far from the logic it
+fixes. The clusters sit on a grid of 8 by 4 over the logic band (27.6 x 21.5 um), whose farthest
+site is at half the diagonal, 17.5 um. Each pin channel (12 x 84 um) gets two clusters, at a
+quarter and three quarters of its height, which leaves at most 21 um up the channel plus 6 um
+across. The 30 um target then leaves about 8 um for legalization and for the cluster's own
+extent. The design figures check measures the largest distance from every row site outside the
+SRAMs to the nearest cluster centroid, and fails above 30 um or below 1% of the placed cells.
+
+Every input of a cluster is tied low by its own TIELO, and the outputs stay open. The spares, the
+ties and the tie nets are set dont_touch, so that repair neither sizes nor removes them, except
+the flops, because a dont_touch flop stops the tree builder. A spare flop keeps its clock pin on
+the tie, so it is not a sink of the tree and costs no clock power until it is used. Sign-off
+lists these clock pins as undriven with a reason. A fix that uses a spare flop moves its clock pin
+from the tie to the leaf net of the register group that it joins, and the clock checks are then
+run again on the result. The spare flops are scan flops with SI and SE tied low, off the chains.
+A used spare flop either stays off the chains, so its faults are not tested, or is spliced into
+a chain in the same fix, which changes the chain table.
+
+The spares and ties add 93 um2 of cells (1.0% of the cell area) and leak 1.5 uW at SS (run 16,
+power check), under 1% of the 0.22 mW that the standard cells leak at SS (run 14).
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``flow/eco_metal.tcl`` (``make eco-metal``) applies the edit list ``eco/edits.tsv`` to the
+finished base database (``8_final.odb``) and writes ``9_eco_metal``, which is the released
+database. For each edit it takes the nearest free spare of the named kind, moves the spare's
+inputs from its tie to the new nets, and reconnects the loads. Only the nets that changed lose
+their wires, and the incremental global route and the detailed router route them again. No cell
+is added, moved, resized or removed, and the fill and tie cells stay. The result has its own
+sign-off configuration, whose ``[frozen]`` table holds the base layers, pins, outline and logic
+against the base and names the layers that must not change. In release 1.2 the edits changed
+wires and vias on M1 to M5 and one via to M6 (run 16), so the table holds V6 to M9.
+
+Two kinds of edit are written:
+
+- ``hold``: a chain of spares in series ahead of one load pin
+- ``isolate``: one spare buffer that takes the named loads off their net
+
 Scan
 ----
 
@@ -730,6 +798,9 @@ sign-off does not measure:
 - chain lengths and clock domains
 - placed cells against the planned size of about 76,000
 - utilisation
+- the spare cells: at least 1% of the placed cells, one mix with two flops in each cluster, and
+  every row site within 30 um of a cluster
+- the power and static drop of the ``shift`` mode from a scan shift simulation
 
 Sign-off is the installed ``signoff`` command, run on the configuration for ``dcu`` in
 ``signoff/``.

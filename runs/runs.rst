@@ -180,3 +180,25 @@ is an estimate.
      - 0
      - 9,055 cells, 69,329 placed cells, final database identical to run 14's
      - 14-designed-tree.rst
+   * - exp16 spares from run 14's global placement, the metal-only ECO and its sign-off checks
+     - e585e15 and the uncommitted edits before ede5c26
+     - GDS, whole sign-off run of the base, ECO result with ``--only`` checks
+     - +20.0 (flow, SS); +20.2 after the ECO
+     - 0
+     - +8.2; +10.1 after the ECO
+     - 0
+     - 0 (router)
+     - 9,145 cells
+     - 16-spares-metal-eco.rst
+   * - 16 spares and the metal-only ECO, one ``make signoff`` call from a clean clone, then the
+       release runs of the base and the ECO result
+     - f85ea87; release runs on 37ce9d7
+     - GDS of base and ECO result, two whole sign-off runs (``rebuilt`` failed on release 1.1's
+       views, ``frozen`` on one via to M6), release runs
+     - +20.1 (sign-off, SS)
+     - 0
+     - +7.6 base, +10.0 ECO result
+     - 0
+     - 0
+     - 9,145 cells, 70,142 placed cells, 760 spares
+     - 16-spares-metal-eco.rst; runs/signoff.csv
