@@ -1,4 +1,4 @@
-.PHONY: cts route eco vt finish eco-metal views gds image-final signoff
+.PHONY: cts route eco vt finish eco-metal eco-candidates views gds image-final signoff
 
 # CLOCK TREE
 cts: $(B)/6_cts.odb
@@ -66,11 +66,17 @@ gds: $(B)/8_final.gds
 eco-metal: $(B)/9_eco_metal.gds
 
 $(B)/eco_metal.stamp: $(B)/8_final.gds FORCE
-	@$(STAMP) $@ $(COMMON) flow/eco_metal.tcl flow/stream_gds.py flow/dcu_func.sdc $(ECO_EDITS) $(B)/8_final.odb
+	@$(STAMP) $@ $(COMMON) flow/eco_metal.tcl flow/routed_timing.tcl flow/stream_gds.py flow/dcu_func.sdc $(ECO_EDITS) $(B)/8_final.odb $(B)/8_final.def
 
 $(B)/9_eco_metal.gds: $(B)/eco_metal.stamp
 	$(call stage,9_eco_metal,ECO_EDITS=$(ECO_EDITS) $(OPENROAD) flow/eco_metal.tcl)
 	$(call stage,9_gds,klayout -zz -r flow/stream_gds.py -rd def_file=$(B)/9_eco_metal.def -rd gds_file=$@)
+
+# The weakest hold endpoints and setup paths of the base, from which the edit list
+# is chosen, with the base's checksum that the list must carry.
+eco-candidates: $(B)/8_final.gds
+	$(OPENROAD) flow/eco_candidates.tcl > $(B)/logs/eco_candidates.log 2>&1 || { tail -20 $(B)/logs/eco_candidates.log; exit 1; }
+	@head -40 $(B)/reports/8_final_eco_candidates.txt
 
 # PICTURE OF THE ROUTED LAYOUT
 image-final: $(B)/reports/$(RELEASE_STAGE).png

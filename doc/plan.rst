@@ -708,12 +708,31 @@ Metal-only ECO
 ``flow/eco_metal.tcl`` (``make eco-metal``) applies the edit list ``eco/edits.tsv`` to the
 finished base database (``8_final.odb``) and writes ``9_eco_metal``, which is the released
 database. For each edit it takes the nearest free spare of the named kind, moves the spare's
-inputs from its tie to the new nets, and reconnects the loads. Only the nets that changed lose
-their wires, and the incremental global route and the detailed router route them again. No cell
-is added, moved, resized or removed, and the fill and tie cells stay. The result has its own
-sign-off configuration, whose ``[frozen]`` table holds the base layers, pins, outline and logic
-against the base and names the layers that must not change. In release 1.2 the edits changed
-wires and vias on M1 to M5 and one via to M6 (run 16), so the table holds V6 to M9.
+inputs from its tie to the new nets, and reconnects the loads. No cell is added, moved, resized
+or removed, and the fill and tie cells stay.
+
+Every metal and cut layer that a fix touches is a mask to make again, so the layers of a fix are
+fixed before any edit is chosen. A fix may change M1 to M4 and the cuts V1 to V3, which is four
+metal and three cut masks, and V4 and everything above it is held. M1 to M4 carry the cell pins
+and the short local wiring that a spare in a nearby cluster needs, so a buffer or gate within
+about 30 um of its loads can be wired there. The stage holds the router to the same range:
+
+- a net whose wiring changes must lie on M4 or below in the base, or the stage stops
+- every other routed net is made special for the duration of the routing (its wires copied to
+  special wires), so the router can neither move nor reroute it, and its own wires are put
+  back unchanged afterwards
+- the changed nets are routed on M2 to M4 only, and the stage stops on any router violation
+  or on a changed net above M4
+
+The result has its own sign-off configuration, whose ``[frozen]`` table holds the base layers,
+pins, outline and logic against the base and holds V4 to M9 unchanged.
+
+An edit list belongs to one base. Its first line names that base by the SHA-256 checksum of
+``8_final.def``, and the stage stops when the base that it reads has another checksum, because
+an edit chosen on one base mends paths that need not be the weakest on another.
+``make eco-candidates`` writes the list's raw material from the base: the checksum, every hold
+endpoint within 14 ps at FF with the highest layer of the net into it, and the worst setup paths
+at SS.
 
 Two kinds of edit are written:
 

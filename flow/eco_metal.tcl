@@ -1,20 +1,33 @@
 source [file dirname [info script]]/common.tcl
+source $flow_dir/routed_timing.tcl
 
 set base $build/8_final
 set stage 9_eco_metal
 set edits_file $::env(ECO_EDITS)
+
+# BASE
+# The edit list names the base that it was chosen on by the checksum of its DEF.
+# A list applied to any other base would mend paths that may no longer be the
+# weakest, so the stage stops.
+set base_sum [lindex [exec sha256sum $base.def] 0]
+set handle [open $edits_file]
+set chosen_on ""
+regexp -line {^# base sha256 ([0-9a-f]{64})$} [read $handle] -> chosen_on
+close $handle
+if {$chosen_on eq ""} {
+    error "$edits_file names no base (a line '# base sha256 <checksum of 8_final.def>')"
+}
+if {$chosen_on ne $base_sum} {
+    error "$edits_file was chosen on base $chosen_on, but $base.def is $base_sum: choose the edits again on this base"
+}
+
 read_db $base.odb
 set_dont_use $dont_use
 set ::clock_tree_built 1
 set_parasitics
-set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-read_spef -corner slow $base.spef
-read_spef -corner fast $base.spef
-read_constraints $flow_dir/dcu_func.sdc
-read_spef -corner slow $base.spef
-read_spef -corner fast $base.spef
+read_routed_timing $base.spef
 
 # EDIT LIST
 # One edit a line: number, kind, pin, spare kind, count, reason. A hold edit puts
@@ -47,10 +60,6 @@ while {[gets $handle line] >= 0} {
 close $handle
 if {![llength $edits]} {
     error "$edits_file holds no edit"
-}
-
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc endpoint_slacks {iterm} {
@@ -149,7 +158,6 @@ set touched {}
 set used {}
 set ties {}
 set new_nets 0
-global_route -start_incremental
 foreach item $edits {
     lassign $item edit kind iterms spare count
     set net [[lindex $iterms 0] getNet]
@@ -191,13 +199,54 @@ foreach tie $ties {
 puts "[llength $used] spares taken, [dict size $touched] nets to route again"
 
 # ROUTING
-# Only the touched nets lose their wires. Cells, fill and ties stay where they are.
+# The fix is held to M1 to M4, so that it costs those masks and V1 to V3 only.
+# The router moves neighbours and ignores dont_touch, so every net that keeps its
+# wires is made special for the routing, its shapes copied to special wires and its
+# own wire detached, and is put back unchanged afterwards.
+set eco_top_layer M4
+set top_level [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
+
+# A touched net loses its old wires, so those must lie within the fix's layers too.
 dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[top_routing_level $wire] > $top_level} {
+        error "net $name runs above $eco_top_layer in the base, so an edit on it would change a held layer"
+    }
+    odb::dbWire_destroy $wire
+}
+
+# The router crashes writing its access points over those of the base router, and
+# the spares' outputs had no net in the base, so the base's access points go and
+# the router finds them afresh.
+set_routing_layers -signal M2-$eco_top_layer -clock M2-$eco_top_layer
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
     }
 }
-global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt
+foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+}
+
+# Guides from the base's global route would hold the router to the old layers.
+set held {}
+foreach net [$block getNets] {
+    $net clearGuides
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+        odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire]
+}
+puts "[llength $held] nets held as special wires"
+
+global_route -congestion_report_file $build/reports/${stage}_congestion.rpt
 set report $build/reports/${stage}_drc.rpt
 file delete -force $report
 utl::teeStringBegin
@@ -210,6 +259,22 @@ if {![llength $counts]} {
 if {[lindex $counts end] != 0} {
     error "[lindex $counts end] router violations after the metal-only ECO, see $report"
 }
+
+foreach item $held {
+    lassign $item net wire
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && $wire eq "NULL"} {
+        error "net $name was left unrouted"
+    }
+    if {$wire ne "NULL" && [top_routing_level $wire] > $top_level} {
+        error "net $name was routed above $eco_top_layer"
+    }
+}
 global_connect
 
 # DATABASE, NETLIST AND PARASITICS
@@ -220,11 +285,7 @@ write_verilog $build/$stage.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$stage.spef
-read_spef -corner slow $build/$stage.spef
-read_spef -corner fast $build/$stage.spef
-read_constraints $flow_dir/dcu_func.sdc
-read_spef -corner slow $build/$stage.spef
-read_spef -corner fast $build/$stage.spef
+read_routed_timing $build/$stage.spef
 
 # REPORTS
 set handle [open $build/reports/${stage}_edits.txt w]

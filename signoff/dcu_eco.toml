@@ -9,7 +9,7 @@ gds = "build/dcu/9_eco_metal.gds"
 [frozen]
 start = "build/dcu/8_final.odb"
 keep = ["base_layers", "pins", "outline", "logic"]
-# Held unchanged: every layer above M6. The new wires and their vias use M1 to M6,
-# M6 for one via of the net that edit 7 cut (hold11089 to its new spare).
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+# A fix may change M1 to M4 and the cuts V1 to V3 only. Every cut and metal from
+# V4 up is held, as the stage's router is.
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "metal-only ECO with spare cells on the signed-off base, edit list in eco/edits.tsv"
