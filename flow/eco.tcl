@@ -210,6 +210,56 @@ dict for {net slew} $split_nets {
 }
 global_connect
 
+# PORT REGISTERS
+# Sign-off holds every register on a port path within a band around the mean clk
+# arrival at every corner, and the 60 scan chain ends are such registers. The
+# tree is balanced on placement estimates and knows only the s_ and t_ inputs, so
+# a chain end can be left in a late branch: chain 19's last flop was 40 ps late
+# in release 1.2 while the tree stage's estimate put it within 15 ps. On the
+# extracted tree, a register more than port_late ps after the mean at either
+# corner moves to the input net of its leaf buffer, which takes one stage out.
+set port_late 20.0
+proc port_register_names {} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports *] {
+        if {[regexp {^(clk|ring_clk|scan_en|rst_n|ring_rst_n|ring_.*)$} [get_full_name $port]]} continue
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    set names {}
+    foreach path [find_timing_paths -from $inputs -path_delay max -corner slow \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        dict set names [get_full_name [[get_property $path endpoint] instance]] 1
+    }
+    foreach path [find_timing_paths -to $outputs -path_delay max -corner slow \
+            -group_path_count 100000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+        dict set names [get_full_name [[get_property $path startpoint] instance]] 1
+    }
+    return $names
+}
+set port_names [port_register_names]
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set port_moves 0
+dict for {pin corners} $clock_pins {
+    if {![dict exists $port_names [get_full_name [$pin instance]]]} continue
+    set late [tcl::mathfunc::max {*}[dict values [dict map {corner time} $corners {
+        expr {($time - [dict get $clock_means $corner]) * 1e12}
+    }]]]
+    if {$late <= $port_late} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [[leaf_driver [$iterm getNet]] getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
+    $iterm disconnect
+    $iterm connect [[$leaf findITerm A] getNet]
+    incr port_moves
+    puts [format "port register %s: %.1f ps after the mean, moved ahead of %s" [get_full_name $pin] $late [$leaf getName]]
+}
+puts "[dict size $port_names] port registers, $port_moves moved"
+
 # REPAIR
 # Pin swaps and buffer removal are left out, because they change a net's pins
 # without moving or resizing any cell.
