@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-source $flow_dir/routed_timing.tcl
+source $flow_dir/routed_database.tcl
 
 set base $build/8_final
 read_db $base.odb
@@ -35,6 +35,28 @@ puts $handle "\n[llength $paths] endpoints"
 close $handle
 
 # SETUP AT SS
-report_checks -path_delay max -corner slow -group_path_count 5 \
+# For each net of the worst path that drives more than one load, the setup slack
+# through every load, since an isolate edit moves the loads with room behind a spare.
+set worst_report $build/reports/8_final_worst_setup.txt
+report_checks -path_delay max -corner slow -group_path_count 1 -path_group clk \
+    -fields {fanout} -digits 1 > $worst_report
+set handle [open $worst_report]
+set text [read $handle]
+close $handle
+set handle [open $report a]
+puts $handle "\nworst setup path at SS, output pins with more than one load"
+foreach {line fanout name} [regexp -all -inline -line {^\s+(\d+)\s+\S+\s+\S+\s+[\^v]\s+(\S+)\s+\(} $text] {
+    if {$fanout < 2} continue
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    puts $handle "  $name, $fanout loads"
+    foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} continue
+        set through [lindex [find_timing_paths -through [get_pins [pin_name $load]] -path_delay max -corner slow] 0]
+        puts $handle [format "    %8.1f  %s" [get_property $through slack] [pin_name $load]]
+    }
+}
+puts $handle ""
+close $handle
+report_checks -path_delay max -corner slow -group_path_count 5 -path_group clk \
     -fields {slew cap fanout input_pins nets} -digits 1 >> $report
 puts [exec head -60 $report]

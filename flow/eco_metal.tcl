@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-source $flow_dir/routed_timing.tcl
+source $flow_dir/routed_database.tcl
 
 set base $build/8_final
 set stage 9_eco_metal
@@ -62,12 +62,6 @@ if {![llength $edits]} {
     error "$edits_file holds no edit"
 }
 
-proc endpoint_slacks {iterm} {
-    set pin [get_pins [pin_name $iterm]]
-    set hold [get_property [lindex [find_timing_paths -through $pin -path_delay min -corner fast] 0] slack]
-    set setup [get_property [lindex [find_timing_paths -through $pin -path_delay max -corner slow] 0] slack]
-    return [list $hold $setup]
-}
 
 # SLACK BEFORE
 # An isolate edit is judged on the loads that stay on the net as well.
@@ -216,33 +210,26 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
 }
 
-# The router crashes writing its access points over those of the base router, and
-# the spares' outputs had no net in the base, so the base's access points go and
-# the router finds them afresh.
+# The spares' outputs had no net in the base, so they have no access points yet.
 set_routing_layers -signal M2-$eco_top_layer -clock M2-$eco_top_layer
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        $iterm clearPrefAccessPoints
-    }
-}
-foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-}
+clear_access_points $block
 
 # Guides from the base's global route would hold the router to the old layers.
+# They are kept for the second pass.
 set held {}
+set base_guides {}
 foreach net [$block getNets] {
-    $net clearGuides
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_shapes $wire] {
-        odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
     }
-    $wire detach
-    $net setSpecial
-    lappend held [list $net $wire]
+    if {[llength $guides]} {
+        dict set base_guides [$net getName] $guides
+    }
+    $net clearGuides
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    lappend held [hold_special $net]
 }
 puts "[llength $held] nets held as special wires"
 
@@ -260,60 +247,22 @@ if {[lindex $counts end] != 0} {
     error "[lindex $counts end] router violations after the metal-only ECO, see $report"
 }
 
-foreach item $held {
-    lassign $item net wire
-    $net destroySWires
-    $net clearSpecial
-    $wire attach $net
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && $wire eq "NULL"} {
-        error "net $name was left unrouted"
-    }
-    if {$wire ne "NULL" && [top_routing_level $wire] > $top_level} {
-        error "net $name was routed above $eco_top_layer"
-    }
-}
-global_connect
+release_special $held
 
-# DATABASE, NETLIST AND PARASITICS
-# As in the finish stage, the database is written before extraction.
-write_db $build/$stage.odb
-write_def $build/$stage.def
-write_verilog $build/$stage.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$stage.spef
-read_routed_timing $build/$stage.spef
-
-# REPORTS
-set handle [open $build/reports/${stage}_edits.txt w]
-puts $handle [format "%-5s %-56s %10s %10s %10s %10s" edit pin "hold FF" "after" "setup SS" "after"]
-dict for {edit pins} $before {
-    dict for {pin slacks} $pins {
-        lassign $slacks hold setup
-        lassign [endpoint_slacks [sta::sta_to_db_pin [get_pins $pin]]] hold_after setup_after
-        puts $handle [format "%-5s %-56s %10.1f %10.1f %10.1f %10.1f" $edit $pin $hold $hold_after $setup $setup_after]
+# The router keeps the layer range of its first run in a session, so the second
+# pass runs in a session of its own (eco_metal_route.tcl) from this database.
+dict for {name guides} $base_guides {
+    set net [$block findNet $name]
+    if {[dict exists $touched $name]} continue
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
     }
 }
-puts $handle ""
-puts $handle "spares taken:"
-foreach entry $used {
-    puts $handle "  edit [lindex $entry 0]: [lindex $entry 1]"
-}
-puts $handle "nets routed again: [join [lsort [dict keys $touched]] {, }]"
-puts $handle ""
-puts $handle [format "%-36s %10s %10s" "" "base" "ECO"]
-foreach label {"setup WNS, slow (ps)" "hold WNS, fast (ps)" "hold WNS, slow (ps)"} \
-        value [list [worst_slack -corner slow -max] [worst_slack -corner fast -min] [worst_slack -corner slow -min]] \
-        start $summary_before {
-    puts $handle [format "%-36s %10.1f %10.1f" $label $start $value]
-}
+write_db $build/${stage}_first.odb
+set handle [open $build/${stage}_first.tcl w]
+puts $handle [list set before $before]
+puts $handle [list set used $used]
+puts $handle [list set summary_before $summary_before]
+puts $handle [list set touched_names [dict keys $touched]]
 close $handle
-report_checks -path_delay max -corner slow -group_path_count 20 \
-    -fields {slew cap fanout input_pins} -digits 1 > $build/reports/${stage}_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 20 \
-    -fields {slew cap fanout input_pins} -digits 1 > $build/reports/${stage}_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${stage}_electrical.txt
-puts [exec cat $build/reports/${stage}_edits.txt]
