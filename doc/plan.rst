@@ -387,6 +387,13 @@ registers of ``s_`` and ``t_`` count 25 ps late and SRAM clock pins 40 ps late, 
 much early. Both take inputs that need hold delay (the ports have a minimum input delay of 0, and
 the SRAMs need 50 ps of hold on every input), and an early capture clock gives that delay back.
 
+The balancing reads placement estimates and knows no other port register, although the first
+and last flop of every scan chain are port registers too (``scan_in`` and ``scan_out``). Once
+routed, such a register can end far from the mean: chain 19's last flop was 40.3 ps late in
+release 1.2 where the estimate put it within 15 ps. The repair after routing therefore lists the
+port registers as sign-off does, from the paths to and from the data ports, and moves every one
+that is more than 20 ps late at SS or FF onto its leaf buffer's input net, one stage earlier.
+
 Insertion delay of a register near the mean, behind both gate levels, at SS, from the
 placement-based estimate of the clock tree stage (exp14, runs record 14):
 
@@ -718,16 +725,18 @@ and the short local wiring that a spare in a nearby cluster needs, so a buffer o
 about 30 um of its loads can be wired there. The stage holds the router to the same range:
 
 - a net whose wiring changes must lie on M4 or below in the base, or the stage stops
-- every other routed net is made special for the duration of the routing (its wires copied to
-  special wires), so the router can neither move nor reroute it, and its own wires are put
-  back unchanged afterwards
-- the changed nets are routed on M2 to M4 only, and the stage stops on any router violation
-  or on a changed net above M4
+- the changed nets are routed on M2 to M4 while every other routed net is special (its wires
+  copied to special wires, its own wire detached and put back unchanged afterwards), so the
+  router can neither move nor reroute it
+- a second pass, in a session of its own, gives the router every net that lies on M4 and below
+  as a signal net again, because the router does not apply corner spacing against special
+  wires; it may reroute such nets on M2 to M4, and nets with wires above M4 stay special
+- the stage stops on any router violation and on a changed net above M4
 
 The result has its own sign-off configuration, whose ``[frozen]`` table holds the base layers,
 pins, outline and logic against the base and holds V4 to M9 unchanged.
 
-An edit list belongs to one base. Its first line names that base by the SHA-256 checksum of
+An edit list belongs to one base. A comment line of the list names that base by the SHA-256 checksum of
 ``8_final.def``, and the stage stops when the base that it reads has another checksum, because
 an edit chosen on one base mends paths that need not be the weakest on another.
 ``make eco-candidates`` writes the list's raw material from the base: the checksum, every hold

@@ -243,9 +243,9 @@ set counts [regexp -all -inline {Number of violations = ([0-9]+)} $output]
 if {![llength $counts]} {
     error "detailed_route reported no violation count"
 }
-if {[lindex $counts end] != 0} {
-    error "[lindex $counts end] router violations after the metal-only ECO, see $report"
-}
+# A violation against a held net can outlast this pass, since the held net cannot
+# move. The second pass can move nets on M4 and below, and it stops on any left.
+puts "first pass: [lindex $counts end] router violations, see $report"
 
 release_special $held
 
