@@ -66,11 +66,10 @@ gds: $(B)/8_final.gds
 eco-metal: $(B)/9_eco_metal.gds
 
 $(B)/eco_metal.stamp: $(B)/8_final.gds FORCE
-	@$(STAMP) $@ $(COMMON) flow/eco_metal.tcl flow/eco_metal_route.tcl flow/routed_database.tcl flow/stream_gds.py flow/dcu_func.sdc $(ECO_EDITS) $(B)/8_final.odb $(B)/8_final.def
+	@$(STAMP) $@ $(COMMON) flow/eco_metal.tcl flow/routed_database.tcl flow/stream_gds.py flow/dcu_func.sdc $(ECO_EDITS) $(B)/8_final.odb $(B)/8_final.def
 
 $(B)/9_eco_metal.gds: $(B)/eco_metal.stamp
 	$(call stage,9_eco_metal,ECO_EDITS=$(ECO_EDITS) $(OPENROAD) flow/eco_metal.tcl)
-	$(call stage,9_eco_metal_route,$(OPENROAD) flow/eco_metal_route.tcl)
 	$(call stage,9_gds,klayout -zz -r flow/stream_gds.py -rd def_file=$(B)/9_eco_metal.def -rd gds_file=$@)
 
 # The weakest hold endpoints and setup paths of the base, from which the edit list

@@ -719,22 +719,25 @@ inputs from its tie to the new nets, and reconnects the loads. No cell is added,
 or removed, and the fill and tie cells stay.
 
 Every metal and cut layer that a fix touches is a mask to make again, so the layers of a fix are
-fixed before any edit is chosen. A fix may change M1 to M4 and the cuts V1 to V3, which is four
-metal and three cut masks, and V4 and everything above it is held. M1 to M4 carry the cell pins
-and the short local wiring that a spare in a nearby cluster needs, so a buffer or gate within
-about 30 um of its loads can be wired there. The stage holds the router to the same range:
+fixed before any edit is chosen. A fix should change M1 to M4 and the cuts V1 to V3 only, which
+is four metal and three cut masks. M1 to M4 carry the cell pins and the short local wiring that
+a spare in a nearby cluster needs, so a buffer or gate within about 30 um of its loads can be
+wired there.
+
+The router of this OpenROAD cannot be held to M2 to M4 on a routed database. It stops on other
+nets' guides above its top layer (DRT-0155) and on nets already routed above it (DRT-0415), and
+when those nets are made special it no longer checks corner spacing and end-of-line keep-out
+against them, which sign-off then finds (runs record 17). The stage therefore routes the changed
+nets incrementally with every other net a signal net, as in release 1.2, and steers them:
 
 - a net whose wiring changes must lie on M4 or below in the base, or the stage stops
-- the changed nets are routed on M2 to M4 while every other routed net is special (its wires
-  copied to special wires, its own wire detached and put back unchanged afterwards), so the
-  router can neither move nor reroute it
-- a second pass, in a session of its own, gives the router every net that lies on M4 and below
-  as a signal net again, because the router does not apply corner spacing against special
-  wires; it may reroute such nets on M2 to M4, and nets with wires above M4 stay special
-- the stage stops on any router violation and on a changed net above M4
+- the changed nets' global-route guides above M4 are lowered to M4 or M3, whichever runs the
+  same way
+- the stage stops on any router violation and reports the highest layer that the changed nets use
 
 The result has its own sign-off configuration, whose ``[frozen]`` table holds the base layers,
-pins, outline and logic against the base and holds V4 to M9 unchanged.
+pins, outline and logic against the base, and V4 to M9, the layers that a fix should not touch.
+The layers that the router still takes above M4 stand in the pending list.
 
 An edit list belongs to one base. A comment line of the list names that base by the SHA-256 checksum of
 ``8_final.def``, and the stage stops when the base that it reads has another checksum, because

@@ -148,6 +148,10 @@ proc pin_centre {iterms} {
 }
 
 # EDITS
+# The changed nets are routed incrementally on the base's routing, with every
+# other net a signal net, so that the router checks every rule against them.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
 set touched {}
 set used {}
 set ties {}
@@ -193,14 +197,17 @@ foreach tie $ties {
 puts "[llength $used] spares taken, [dict size $touched] nets to route again"
 
 # ROUTING
-# The fix is held to M1 to M4, so that it costs those masks and V1 to V3 only.
-# The router moves neighbours and ignores dont_touch, so every net that keeps its
-# wires is made special for the routing, its shapes copied to special wires and its
-# own wire detached, and is put back unchanged afterwards.
+# A fix should change M1 to M4 only. The router cannot be held to M2 to M4 on a
+# routed database: it stops on other nets' guides above M4 (DRT-0155) and on nets
+# already routed above it (DRT-0415), and with those nets special it does not
+# check corner spacing against them (runs record 17). So the changed nets' guides
+# are lowered to M4 and below, which steers the router there, and the highest
+# layer that it used is reported.
 set eco_top_layer M4
-set top_level [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $eco_top_layer] getRoutingLevel]
 
-# A touched net loses its old wires, so those must lie within the fix's layers too.
+# A touched net loses its old wires, so those must lie within the fix's layers.
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
@@ -209,31 +216,27 @@ dict for {name net} $touched {
     }
     odb::dbWire_destroy $wire
 }
-
-# The spares' outputs had no net in the base, so they have no access points yet.
-set_routing_layers -signal M2-$eco_top_layer -clock M2-$eco_top_layer
-clear_access_points $block
-
-# Guides from the base's global route would hold the router to the old layers.
-# They are kept for the second pass.
-set held {}
-set base_guides {}
-foreach net [$block getNets] {
+global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt
+dict for {name net} $touched {
     set guides {}
     foreach guide [$net getGuides] {
+        set layer [$guide getLayer]
+        set via_layer [$guide getViaLayer]
+        set level [$layer getRoutingLevel]
+        if {$level > $top_level} {
+            set level [expr {$level % 2 == $top_level % 2 ? $top_level : $top_level - 1}]
+            set layer [$tech findRoutingLayer $level]
+            set via_layer $layer
+        }
         set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    if {[llength $guides]} {
-        dict set base_guides [$net getName] $guides
+        lappend guides [list $layer $via_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
     }
     $net clearGuides
-    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-    lappend held [hold_special $net]
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
 }
-puts "[llength $held] nets held as special wires"
-
-global_route -congestion_report_file $build/reports/${stage}_congestion.rpt
 set report $build/reports/${stage}_drc.rpt
 file delete -force $report
 utl::teeStringBegin
@@ -243,26 +246,60 @@ set counts [regexp -all -inline {Number of violations = ([0-9]+)} $output]
 if {![llength $counts]} {
     error "detailed_route reported no violation count"
 }
-# A violation against a held net can outlast this pass, since the held net cannot
-# move. The second pass can move nets on M4 and below, and it stops on any left.
-puts "first pass: [lindex $counts end] router violations, see $report"
-
-release_special $held
-
-# The router keeps the layer range of its first run in a session, so the second
-# pass runs in a session of its own (eco_metal_route.tcl) from this database.
-dict for {name guides} $base_guides {
-    set net [$block findNet $name]
-    if {[dict exists $touched $name]} continue
-    foreach guide $guides {
-        lassign $guide layer via_layer x0 y0 x1 y1 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+if {[lindex $counts end] != 0} {
+    error "[lindex $counts end] router violations after the metal-only ECO, see $report"
+}
+set highest 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && $wire eq "NULL"} {
+        error "net $name was left unrouted"
+    }
+    if {$wire ne "NULL"} {
+        set highest [expr {max($highest, [top_routing_level $wire])}]
     }
 }
-write_db $build/${stage}_first.odb
-set handle [open $build/${stage}_first.tcl w]
-puts $handle [list set before $before]
-puts $handle [list set used $used]
-puts $handle [list set summary_before $summary_before]
-puts $handle [list set touched_names [dict keys $touched]]
+puts "highest layer of the changed nets: [[$tech findRoutingLayer $highest] getName]"
+global_connect
+
+# DATABASE, NETLIST AND PARASITICS
+# As in the finish stage, the database is written before extraction.
+write_db $build/$stage.odb
+write_def $build/$stage.def
+write_verilog $build/$stage.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$stage.spef
+read_routed_timing $build/$stage.spef
+
+# REPORTS
+set handle [open $build/reports/${stage}_edits.txt w]
+puts $handle [format "%-5s %-56s %10s %10s %10s %10s" edit pin "hold FF" "after" "setup SS" "after"]
+dict for {edit pins} $before {
+    dict for {pin slacks} $pins {
+        lassign $slacks hold setup
+        lassign [endpoint_slacks [sta::sta_to_db_pin [get_pins $pin]]] hold_after setup_after
+        puts $handle [format "%-5s %-56s %10.1f %10.1f %10.1f %10.1f" $edit $pin $hold $hold_after $setup $setup_after]
+    }
+}
+puts $handle ""
+puts $handle "spares taken:"
+foreach entry $used {
+    puts $handle "  edit [lindex $entry 0]: [lindex $entry 1]"
+}
+puts $handle "nets routed again: [join [lsort [dict keys $touched]] {, }]"
+puts $handle "highest layer of the changed nets: [[$tech findRoutingLayer $highest] getName]"
+puts $handle ""
+puts $handle [format "%-36s %10s %10s" "" "base" "ECO"]
+foreach label {"setup WNS, slow (ps)" "hold WNS, fast (ps)" "hold WNS, slow (ps)"} \
+        value [list [worst_slack -corner slow -max] [worst_slack -corner fast -min] [worst_slack -corner slow -min]] \
+        start $summary_before {
+    puts $handle [format "%-36s %10.1f %10.1f" $label $start $value]
+}
 close $handle
+report_checks -path_delay max -corner slow -group_path_count 20 \
+    -fields {slew cap fanout input_pins} -digits 1 > $build/reports/${stage}_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 20 \
+    -fields {slew cap fanout input_pins} -digits 1 > $build/reports/${stage}_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${stage}_electrical.txt
+puts [exec cat $build/reports/${stage}_edits.txt]

@@ -56,39 +56,3 @@ proc top_routing_level {wire} {
     }
     return $top
 }
-
-# A held net keeps its wires as special wires while the router runs, and its own
-# wire is detached. The router neither moves nor reroutes a special net.
-proc hold_special {net} {
-    set wire [$net getWire]
-    $net clearGuides
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_shapes $wire] {
-        odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
-    }
-    $wire detach
-    $net setSpecial
-    return [list $net $wire]
-}
-
-proc release_special {held} {
-    foreach item $held {
-        lassign $item net wire
-        $net destroySWires
-        $net clearSpecial
-        $wire attach $net
-    }
-}
-
-# The router crashes writing its access points over those of an earlier run, so
-# they go first and the router finds them afresh.
-proc clear_access_points {block} {
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            $iterm clearPrefAccessPoints
-        }
-    }
-    foreach access_point [$block getAccessPoints] {
-        odb::dbAccessPoint_destroy $access_point
-    }
-}

@@ -202,3 +202,46 @@ is an estimate.
      - 0
      - 9,145 cells, 70,142 placed cells, 760 spares
      - 16-spares-metal-eco.rst; runs/signoff.csv
+   * - exp17a and exp17n, release 1.2's flow with and without spares from one global
+       placement, and the clock check of exp17a
+     - 466b127 (exp17n with ``SPARES=none``)
+     - GDS; ``--only clocks`` on exp17a
+     - +20.1 and +19.9 (flow, SS)
+     - 0
+     - +7.6 and +8.9
+     - 0
+     - 0 (router)
+     - run 16's and run 14's figures; port registers 40.3 and 30.8 ps off the mean
+     - 17-eco-on-its-base.rst
+   * - exp17b, the base with late port registers moved after routing, and its whole sign-off
+     - 2ed4fa0, from exp17a's routed database
+     - GDS, whole sign-off run with ``--record`` (SIGNOFF PASS)
+     - +20.1 (sign-off, SS)
+     - 0
+     - +7.65
+     - 0
+     - 0
+     - 9,145 cells; port registers 20.1 ps off the mean
+     - 17-eco-on-its-base.rst
+   * - exp17c and exp17d, the 47-edit metal-only ECO on exp17b's base, special-wire routing in two
+       passes and then steered incremental routing
+     - da7fd7c (exp17c); the committed stage (exp17d)
+     - ECO result; exp17c's sign-off failed ``routing`` (146); exp17d passed ``routing``,
+       ``equiv``, ``slack``, failed ``frozen`` on V4 to M6
+     - +19.3 (flow and sign-off, SS)
+     - 0
+     - +12.8 and +12.6 (sign-off)
+     - 0
+     - 0 (router)
+     - 47 spares taken, no cell added
+     - 17-eco-on-its-base.rst
+   * - 17 record run, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, stopped
+     - da7fd7c
+     - base GDS (checksum equal to exp17b's), stopped in the ECO stage
+     - not judged
+     -
+     -
+     -
+     -
+     -
+     - 17-eco-on-its-base.rst

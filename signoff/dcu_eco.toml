@@ -9,7 +9,8 @@ gds = "build/dcu/9_eco_metal.gds"
 [frozen]
 start = "build/dcu/8_final.odb"
 keep = ["base_layers", "pins", "outline", "logic"]
-# A fix may change M1 to M4 and the cuts V1 to V3 only. Every cut and metal from
-# V4 up is held, as the stage's router is.
+# A fix may change M1 to M4 and the cuts V1 to V3 only, so V4 and every layer
+# above it are held. The router can't be held there on a routed database, and
+# the layers that it takes above M4 stand in signoff/pending.
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "metal-only ECO with spare cells on the signed-off base, edit list in eco/edits.tsv"

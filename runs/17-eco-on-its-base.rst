@@ -1,0 +1,228 @@
+17 The metal-only ECO on its own base, held to M4
+=================================================
+
+Release 1.2 shipped a metal-only ECO whose edit list had been read on another base, whose router
+was free to use M2 to M7, and whose port registers had moved 10 ps further from the mean clock
+arrival than in release 1.1. This record covers the experiments that found the causes, the
+changes that followed, and run 17, which builds and records release 1.2.1.
+
+Port registers off the mean arrival
+-----------------------------------
+
+Two builds on 8 threads were made from the same global placement: exp17a, the flow of 466b127
+(release 1.2, spares in), and exp17n, the same flow with ``SPARES=none`` (release 1.1's flow).
+exp17a gave run 16's final figures (setup +20.1 ps, hold at FF +7.6 ps, port registers 40.3
+ps off the mean) and exp17n gave run 14's (+19.9 ps, +8.9 ps, 30.8 ps), so each stands for its
+run. Sign-off's ``clocks`` check on exp17a named the register:
+
+::
+
+   port_skew/func/SS/clk  0.040313 ns (at most 0.05), u_loader.write_set$_DFF_P_/CLK at 0.3842,
+                          mean 0.3439; 0 of 773 port registers over
+
+``u_loader.write_set`` is a port register only because it is the last flop of scan chain 19 and
+drives ``scan_out[19]``. The chains are stitched at global placement, before the spares, so it is
+the last flop in both builds, and a session that lists the 773 port registers as sign-off does
+found it the worst in both: 30.8 ps late in exp17n (run 14's figure) and 40.3 ps in exp17a. Every
+other port register lay within 20.1 ps, the ``s_`` inputs on the early side by design.
+
+.. list-table:: Clock path to ``u_loader.write_set`` at SS (ps)
+   :header-rows: 1
+
+   * - point
+     - exp17n, tree stage estimate
+     - exp17a, tree stage estimate
+     - exp17a, final SPEF
+   * - ``u_gate_loader`` output
+     - 243.1
+     - 243.2
+     - 166.0
+   * - ``u_loader.clock_gate_2`` output
+     - 335.6
+     - 335.6
+     - 262.6
+   * - delay buffer
+     - below ``clock_mid_177``, ahead of the leaf
+     - above ``clock_mid_177`` (``clock_delay_1002``)
+     - 48.0 ps for that buffer
+   * - register clock pin
+     - 473.0
+     - 473.7
+     - 413.0
+   * - off the mean (sign-off's method)
+     - 26.6 (placement estimate), 30.8 routed
+     - 27.0 (placement estimate), 40.3 routed
+     -
+
+The spares moved a few cells, and the balancing put the one delay buffer of this branch a level
+higher, ahead of a BUFx12 that drives five leaves. At the tree stage the two placements read the
+same arrival. Routed, the higher buffer drives a longer wire, and the register ends 9.5 ps later.
+The cause underneath is that the tree is balanced on placement estimates with the clock wires on
+M5, and the balancing knows only the ``s_`` and ``t_`` inputs as port registers, so a chain end
+lands wherever its branch ends: here 13 ps later than the estimate said. A trim at the tree
+stage was tried on exp17a's placement and moved nothing, because with the estimate the register
+lay within 15 ps of the mean.
+
+The repair after routing (``flow/eco.tcl``, which already splits slow clock leaves there) now
+lists the port registers as sign-off does and moves any register more than 20 ps late at either
+corner onto its leaf buffer's input net. The clock tree and every earlier stage are unchanged.
+
+::
+
+   port register u_loader.write_set$_DFF_P_/CLK: 39.9 ps after the mean, moved ahead of clock_leaf_168
+   787 port registers, 1 moved
+
+On the rebuilt base (exp17b, the flow of 2ed4fa0 from exp17a's routed database) the register
+lies 14.8 ps after the mean, and the worst port register is an ``s_`` input at 20.1 ps early.
+
+Edit list on its base
+---------------------
+
+``make eco-candidates`` lists every hold endpoint within 14 ps at FF, with the highest layer of
+the net into it, and the nets of the worst setup path with the slack through each load, headed by
+the SHA-256 checksum of ``8_final.def``. On exp17b's base it gave 24 endpoints under +12.0 ps and
+47 under +13.0 ps, all on nets that lie on M2 to M4. The list takes all 47, one BUFx2 each.
+
+The stage reads the checksum line of the list and stops on any other base. With the new list,
+run on exp17a's base (release 1.2's):
+
+::
+
+   Error: eco_metal.tcl, 22 eco/edits.tsv was chosen on base c69d9cb9...2537, but
+   .../8_final.def is 5c4cbf17...ce84: choose the edits again on this base
+
+Layers of the fix
+-----------------
+
+The plan asks for a fix on M1 to M4, with V4 and everything above held. Each way of holding the
+router to that range was tried on the full design and read at the router's report and, where it
+got that far, at sign-off's ``routing`` and ``frozen`` checks.
+
+.. list-table:: Attempts at routing the edits on M1 to M4
+   :header-rows: 1
+
+   * - attempt
+     - what happened
+   * - every other routed net made special (its wires copied to special wires), its base guides
+       kept, router on M2 to M4
+     - the router stopped on a held net's base guide on M5 (DRT-0155)
+   * - the same with all guides cleared (five edits on exp17a)
+     - the router crashed writing its access points over the base's, and ran once those were
+       cleared: 0 violations in 11 s of routing, and ``frozen`` passed with V4 and up held. But
+       sign-off's ``routing`` found six corner-spacing violations between the new wires and held
+       nets (``Corner Spacing/M3: _021749_ and eco_metal_net_3``, ...), which the router does not
+       check against special wires
+   * - incremental route of the changed nets with every other net a signal net, their guides
+       lowered to M4 and below, router on M2 to M7 (five edits)
+     - 0 violations, but the router left the guides and took ``net12001`` above M4
+   * - held nets as signal nets with their guides cleared, router on M2 to M4
+     - the router refuses a net that already has wires outside its layers (DRT-0415 on ``clk``),
+       and does so on M2 to M5 too (``ring_capture``)
+   * - special-wire pass, then a second pass in a session of its own with every net a signal net
+       and its base guides, router on M2 to M7 (47 edits on exp17b)
+     - the first pass left one short against a held net on M4; the second found and mended it
+       and two others, but took ``eco_metal_net_13`` above M4
+   * - special-wire pass, then a second pass on M2 to M4 in which the 3,354 nets with wires above
+       M4 stay special and every other net is a signal net with its base guides (47 edits,
+       exp17c, make eco-metal of da7fd7c on 7 threads)
+     - 210 violations read on the second pass's first iteration (mostly end-of-line keep-out on
+       M3 against the special wires), 0 after the fourth, every changed net on M2 to M4, and
+       ``frozen`` passed with V4 and up held. Sign-off's ``routing`` failed: 143 corner-spacing
+       violations on M2 to M4 spread over the die and three end-of-line keep-out violations of
+       ``eco_metal_net_13`` on M4, between nets that the second pass rerouted and nets that it
+       held special
+
+The router of this OpenROAD checks every rule only between signal nets, and it cannot keep
+signal nets that are routed above its top layer. So it cannot be held to M4 on a routed
+database, and the M4 target of 1.2.1 is missed after these attempts. The stage is back to
+release 1.2's incremental route, with every other net a signal net, and steers the changed nets:
+their guides above M4 are lowered to M4 or M3 (same direction), and it reports the highest layer
+they use.
+
+exp17d is that stage (``flow/eco_metal.tcl`` as committed with this record) on exp17b's base, on
+6 threads. The router read 590 violations on its first iteration and 0 on the fifth, and
+reported M6 as the highest layer of the changed nets. Sign-off on the result:
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  routing      6 of 6 items passed
+   figures: wire_length_um=3.7821e+05 period_ns=1 setup_slack_ns=0.019339 hold_slack_ns=0.012596
+   FAIL  frozen       10 of 14 items passed
+           fail layer/V4: 40 changes: _056043_ (VIA45 new at 207.516 63.324), ...
+           fail layer/M5: 40 changes: ...
+           fail layer/V5: 12 changes: eco_metal_net_11 (VIA56 new at 127.596 79.888), ...
+           fail layer/M6: 12 changes: ...
+
+``frozen`` kept the base layers, pins, outline and logic; the lowered guides did not keep the
+router off M5 and M6. ``[frozen]`` holds V4 to M9 as the plan asks, and the four failing items
+stand in ``signoff/pending`` with this record as their reason.
+
+The setup edit
+--------------
+
+The worst setup path of the base runs from ``gen_lane[3].u_lane.transport_difference_1[2]``
+(+20.1 ps), whose QN drives seven loads with 92.9 ps of slew. Four of them have 177 ps or more,
+and the trial moved them behind the nearest spare BUFx2. The path became +15.0 ps, since the
+spare's input and wire load the QN more than the four pins did, so the list leaves the setup path
+alone.
+
+Figures
+-------
+
+.. list-table:: Release 1.2 against the 1.2.1 base and ECO result
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (run 16)
+     - 1.2.1 base (exp17b, sign-off)
+     - 1.2.1 ECO result (exp17d)
+   * - port registers off the mean ``clk`` arrival, worst corner
+     - 40.3 ps, ``u_loader.write_set`` (chain 19's end)
+     - 20.1 ps, ``u_input.beat_position[1]`` (an ``s_`` input, early by design)
+     - not measured
+   * - hold at FF
+     - +10.0 ps (ECO result), +7.6 ps (base)
+     - +7.65 ps
+     - +12.6 ps (sign-off)
+   * - setup at SS
+     - +20.1 ps
+     - +20.1 ps
+     - +19.3 ps (sign-off)
+   * - edits, spares taken, nets in the edit list's routing
+     - 8, 8, 22
+     -
+     - 47 hold edits, 47 BUFx2, 113 nets
+   * - layers changed by the ECO
+     - M1 to M5, one via to M6
+     -
+     - M1 to M6 (``frozen`` on V4 up fails on V4 to M6)
+   * - design figures (own check): spares, farthest site, mean ``clk`` arrival, hold buffers
+     - 1.08%, 21.6 um, 343.9 ps, 2,534
+     -
+     - 1.08%, 21.6 um, 344.0 ps, 2,535 (on exp17c, the special-wire result of the same list)
+   * - power check at SS: full load, half load, idle; gating
+     - 21.03 mW, 58.8%, 3.5%; 99.4%
+     -
+     - 21.04 mW, 58.8%, 3.5%; 99.4% (exp17c)
+
+exp17b's whole sign-off run (``signoff/dcu.toml --record``, 3 threads) ended SIGNOFF PASS with
+29 checks passed. Its recorded figures differ from run 16's base by 0.07 um2 of cell area,
+0.001 mW of power and less than 0.1% of wire length. exp17c's own checks (design figures,
+reset, scan shift, power ratios, shift power) all passed; its sign-off run was stopped once
+``routing`` had failed.
+
+Run 17
+------
+
+Run 17 is one ``make signoff SIGNOFF_FLAGS=--record`` call on 8 threads from a clean clone of
+da7fd7c with an empty build folder. Its base stages took 5,588 s while other runs shared the
+machine, and its ``8_final.def`` has the checksum that the edit list names
+(c69d9cb9...2537), so the base that the committed flow builds is exp17b's, bit for bit. Its ECO
+stage ran the two-pass special-wire routing that exp17c had shown to fail sign-off's
+``routing``, so the run was stopped there. No clean call of 1.2.1 has run.
+
+Not done: the record run and the clean call of the committed flow, the hand-off of a 1.2.1
+result, and a reason for the 0.8 ps of setup that the ECO costs on lane 5's path.
+
