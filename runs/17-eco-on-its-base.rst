@@ -156,7 +156,10 @@ reported M6 as the highest layer of the changed nets. Sign-off on the result:
            fail layer/M6: 12 changes: ...
 
 ``frozen`` kept the base layers, pins, outline and logic; the lowered guides did not keep the
-router off M5 and M6. ``[frozen]`` holds V4 to M9 as the plan asks, and the four failing items
+router off M5 and M6. Setup lost 0.9 ps on lane 5's path (``transport_difference_0[10]`` to
+``x_a[17]``, +20.2 to +19.3 ps): its data arrive 1.0 ps later, spread over the cells (0.1 fF
+more on the net of ``_086228_``, 0.4 ps more slew at ``_088697_``), from the coupling of new or
+rerouted wires beside it, and the capture clock arrives 0.2 ps later. ``[frozen]`` holds V4 to M9 as the plan asks, and the four failing items
 stand in ``signoff/pending`` with this record as their reason.
 
 The setup edit
@@ -224,5 +227,5 @@ stage ran the two-pass special-wire routing that exp17c had shown to fail sign-o
 ``routing``, so the run was stopped there. No clean call of 1.2.1 has run.
 
 Not done: the record run and the clean call of the committed flow, the hand-off of a 1.2.1
-result, and a reason for the 0.8 ps of setup that the ECO costs on lane 5's path.
+result, and a fix for the 0.8 ps of setup that the ECO costs on lane 5's path.
 
