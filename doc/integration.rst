@@ -535,17 +535,19 @@ cluster (run 16, design figures check).
 A metal-only fix is applied by ``make eco-metal`` from an edit list in ``eco/``. The stage takes
 the nearest free spare of the named kind for each edit, moves the spare's inputs from the tie to
 the new nets, and routes only the nets that changed. It adds, moves, resizes and removes no cell,
-and leaves the fill and ties in place. A fix is meant to change M1 to M4 and V1 to V3 only. A
-net that ran above M4 in the base cannot be edited, and the changed nets are steered to M4, but
-the router cannot be held there, and a trial on the 1.2.1 base took one changed net to M6, so a
-fix can need the masks up to M6 and V5. The result's sign-off run holds V6 to M9 unchanged in its
-``[frozen]`` table, with the base layers, pins, outline and logic. The fix of release 1.2 changed
-M1 to M5 and one via to M6.
+and leaves the fill and ties in place. A fix is meant to change M1 to M4 and V1 to V3 only, so
+that it costs four metal and three cut masks. A net that ran above M4 in the base cannot be
+edited, the changed nets' guides are lowered to M4, and the cut layers V4 to V6 are blocked
+during the routing except at the base's own cuts, so no new shape reaches V4 or above. The router
+may still take a base via off V4 when it routes a held net again beside the edits, which the fix
+of release 1.2.1 did three times, so a fix can need the V4 and M5 masks as well. The result's
+sign-off run holds V5 to M9 unchanged in its ``[frozen]`` table, with the base layers, pins,
+outline and logic. The fix of release 1.2 changed M1 to M5 and one via to M6.
 
 An edit list is tied to one base: it carries the SHA-256 checksum of the base's ``8_final.def``,
 and the stage stops on any other base. A new base, even from a flow change that moves one cell,
 needs a new list from ``make eco-candidates``. The list in ``eco/`` is chosen on the base that
-the flow builds from 2ed4fa0 on (runs record 17) and is not yet released.
+the flow builds from 2ed4fa0 on (checksum c69d9cb9...2537, runs record 17).
 
 For a metal fix the chip team sends:
 

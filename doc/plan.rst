@@ -724,20 +724,27 @@ is four metal and three cut masks. M1 to M4 carry the cell pins and the short lo
 a spare in a nearby cluster needs, so a buffer or gate within about 30 um of its loads can be
 wired there.
 
-The router of this OpenROAD cannot be held to M2 to M4 on a routed database. It stops on other
-nets' guides above its top layer (DRT-0155) and on nets already routed above it (DRT-0415), and
-when those nets are made special it no longer checks corner spacing and end-of-line keep-out
-against them, which sign-off then finds (runs record 17). The stage therefore routes the changed
-nets incrementally with every other net a signal net, as in release 1.2, and steers them:
+The router of this OpenROAD cannot be given M2 to M4 as its range on a routed database. It stops
+on other nets' guides above its top layer (DRT-0155) and on nets already routed above it
+(DRT-0415), and when those nets are made special it no longer checks corner spacing and
+end-of-line keep-out against them, which sign-off then finds (runs record 17). The stage
+therefore routes the changed nets incrementally with every other net a signal net, on the base's
+range, and keeps the router off the held layers by blockages:
 
 - a net whose wiring changes must lie on M4 or below in the base, or the stage stops
 - the changed nets' global-route guides above M4 are lowered to M4 or M3, whichever runs the
   same way
+- every cut layer from V4 to V6 (the cuts within the router's range above M4) is blocked over
+  the whole die except around the base's own cuts, which keep 40 nm clear of the blockage. Cut
+  spacing there is 34 nm, so the base's cuts meet no blockage and no new cut fits beside them,
+  and no new wire can reach M5. The blockages are removed after routing.
 - the stage stops on any router violation and reports the highest layer that the changed nets use
 
-The result has its own sign-off configuration, whose ``[frozen]`` table holds the base layers,
-pins, outline and logic against the base, and V4 to M9, the layers that a fix should not touch.
-The layers that the router still takes above M4 stand in the pending list.
+The router may still rip up a held net near the edits and route it again below M4, which takes
+a base via off V4 without adding one. The 1.2.1 edits did so three times in one congested spot
+(runs record 17), so M1 to M4 is the goal and V4 with M5 the fall-back: the result has its own
+sign-off configuration, whose ``[frozen]`` table holds the base layers, pins, outline and logic
+against the base, and V5 to M9.
 
 An edit list belongs to one base. A comment line of the list names that base by the SHA-256 checksum of
 ``8_final.def``, and the stage stops when the base that it reads has another checksum, because

@@ -5,7 +5,11 @@
 # extraction. The worst setup path (+20.1 ps, gen_lane[3].u_lane.transport_difference_1[2]
 # to x_b[11]) takes no edit: moving four of the QN's seven loads behind the nearest spare
 # BUFx2 made it +15.0 ps in a trial, because the spare's wire loads the QN more than the
-# four pins did.
+# four pins did. The hold edits alone made lane 5's path (gen_lane[5].u_lane.
+# transport_difference_0[10] to x_a[17], +20.2 ps in this base) +19.4 ps in a trial, by the
+# coupling of their new wires beside it, and edit 48 takes it to +20.4 ps. The path's start
+# flop drives a net on M5, which no edit may touch, so the edit takes three loads with room
+# off the net of _086296_ (M3, four loads), one of the path's later nets.
 1	hold	u_packer.assembly[79]$_DFF_P_/SI	BUFx2	1	shift path, +7.6 ps at FF from u_packer.assembly[10]
 2	hold	gen_lane[8].u_lane.slope_a[0]$_DFF_P_/D	BUFx2	1	data path, +9.5 ps at FF from gen_lane[8].u_lane.x_a[0]
 3	hold	u_packer.assembly[3]$_DFF_P_/SI	BUFx2	1	shift path, +9.9 ps at FF from u_packer.m_data[241]
@@ -53,3 +57,4 @@
 45	hold	gen_lane[6].u_lane.partial_valid$_SDFF_PP0_/SI	BUFx2	1	port path, +12.9 ps at FF from scan_in[20]
 46	hold	u_packer.m_data[61]$_DFF_P_/D	BUFx2	1	data path, +12.9 ps at FF from u_packer.assembly[61]
 47	hold	u_packer.m_data[56]$_DFF_P_/D	BUFx2	1	data path, +12.9 ps at FF from u_packer.assembly[56]
+48	isolate	_088692_/B,_087347_/B,_086530_/B	BUFx2	1	setup, lane 5 path +20.2 ps at SS through _088693_/B; the loads moved have +83.0, +142.7 and +160.0 ps

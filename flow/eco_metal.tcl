@@ -197,12 +197,14 @@ foreach tie $ties {
 puts "[llength $used] spares taken, [dict size $touched] nets to route again"
 
 # ROUTING
-# A fix should change M1 to M4 only. The router cannot be held to M2 to M4 on a
-# routed database: it stops on other nets' guides above M4 (DRT-0155) and on nets
-# already routed above it (DRT-0415), and with those nets special it does not
-# check corner spacing against them (runs record 17). So the changed nets' guides
-# are lowered to M4 and below, which steers the router there, and the highest
-# layer that it used is reported.
+# A fix should change M1 to M4 only. The router cannot be given that range on a
+# routed database: it stops on other nets' guides above its top layer (DRT-0155)
+# and on nets already routed above it (DRT-0415), and with those nets special it
+# does not check corner spacing against them (runs record 17). So it routes on the
+# base's range with every other net a signal net, the changed nets' guides are
+# lowered to M4 and below, and every cut from V4 up is blocked except at the base's
+# own cuts (HELD CUT LAYERS), so that no new wire can reach M5. The highest layer
+# of the changed nets is reported.
 set eco_top_layer M4
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $eco_top_layer] getRoutingLevel]
@@ -237,6 +239,66 @@ dict for {name net} $touched {
         odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
     }
 }
+# HELD CUT LAYERS
+# Every cut layer above the fix's top layer within the router's range (V4 to V6)
+# is blocked everywhere except around the base's cuts, which keep 40 nm clear:
+# cut spacing is 34 nm on these layers, so the base's cuts meet no blockage and no
+# new cut fits beside one. The blockages are removed again after routing.
+set cut_margin [expr {round(0.040 * $dbu)}]
+set die [$block getDieArea]
+set held_cuts {}
+for {set level [expr {$top_level + 1}]} {$level <= [[$tech findLayer M7] getRoutingLevel]} {incr level} {
+    lappend held_cuts [[$tech findRoutingLayer [expr {$level - 1}]] getUpperLayer]
+}
+set cut_boxes [dict create]
+foreach cut $held_cuts {
+    dict set cut_boxes [$cut getName] {}
+}
+proc add_via_cuts {via x y} {
+    upvar cut_boxes cut_boxes cut_margin margin
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || ![dict exists $cut_boxes [$layer getName]]} continue
+        dict lappend cut_boxes [$layer getName] [odb::newSetFromRect \
+            [expr {$x + [$box xMin] - $margin}] [expr {$y + [$box yMin] - $margin}] \
+            [expr {$x + [$box xMax] + $margin}] [expr {$y + [$box yMax] + $margin}]]
+    }
+}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [wire_shapes $wire] {
+            if {[lindex $shape 0] eq "via"} {
+                add_via_cuts {*}[lrange $shape 1 3]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getBlockVia]
+            }
+            set origin [$sbox getViaXY]
+            add_via_cuts $via [lindex $origin 0] [lindex $origin 1]
+        }
+    }
+}
+set blockages {}
+foreach cut $held_cuts {
+    set kept [odb::orSets [dict get $cut_boxes [$cut getName]]]
+    set free [odb::subtractSet [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $kept]
+    set count 0
+    foreach rect [odb::getRectangles $free] {
+        lappend blockages [odb::dbObstruction_create $block $cut \
+            [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        incr count
+    }
+    puts "[$cut getName]: [llength [dict get $cut_boxes [$cut getName]]] base cuts kept, $count blockages"
+}
+unset cut_boxes
+
 set report $build/reports/${stage}_drc.rpt
 file delete -force $report
 utl::teeStringBegin
@@ -248,6 +310,9 @@ if {![llength $counts]} {
 }
 if {[lindex $counts end] != 0} {
     error "[lindex $counts end] router violations after the metal-only ECO, see $report"
+}
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
 }
 set highest 0
 dict for {name net} $touched {
