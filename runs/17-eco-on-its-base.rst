@@ -131,16 +131,24 @@ got that far, at sign-off's ``routing`` and ``frozen`` checks.
        violations on M2 to M4 spread over the die and three end-of-line keep-out violations of
        ``eco_metal_net_13`` on M4, between nets that the second pass rerouted and nets that it
        held special
+   * - incremental route as in release 1.2, every other net a signal net with its base guides,
+       router on M2 to M7, the changed nets' guides lowered to M4 or M3, and every cut layer
+       from V4 to V6 blocked over the die except within 40 nm of the base's own cuts (47 edits,
+       exp17e, exp17b's base, 6 threads)
+     - 613 violations read on the first iteration, 0 on the ninth; every changed net on M2 to
+       M4. Sign-off's ``routing``, ``equiv`` and ``slack`` pass; ``frozen`` with V4 and up held
+       finds no new shape above M4, only three VIA45 gone from held nets (``net7509``,
+       ``net9493``, ``read_words[182]``, within 0.5 um of each other at 125.0 80.8), which the
+       router routed again on M4 and below beside three edits that share the cluster
+       ``spare_28``
 
 The router of this OpenROAD checks every rule only between signal nets, and it cannot keep
-signal nets that are routed above its top layer. So it cannot be held to M4 on a routed
-database, and the M4 target of 1.2.1 is missed after these attempts. The stage is back to
-release 1.2's incremental route, with every other net a signal net, and steers the changed nets:
-their guides above M4 are lowered to M4 or M3 (same direction), and it reports the highest layer
-they use.
+signal nets that are routed above its top layer, so it cannot be given M2 to M4 as its range on a
+routed database. The stage of bfaefa3 went back to release 1.2's incremental route, with every
+other net a signal net, and steered the changed nets: their guides above M4 lowered to M4 or M3
+(same direction), and the highest layer they use reported.
 
-exp17d is that stage (``flow/eco_metal.tcl`` as committed with this record) on exp17b's base, on
-6 threads. The router read 590 violations on its first iteration and 0 on the fifth, and
+exp17d is that stage on exp17b's base, on 6 threads. The router read 590 violations on its first iteration and 0 on the fifth, and
 reported M6 as the highest layer of the changed nets. Sign-off on the result:
 
 ::
@@ -159,8 +167,17 @@ reported M6 as the highest layer of the changed nets. Sign-off on the result:
 router off M5 and M6. Setup lost 0.9 ps on lane 5's path (``transport_difference_0[10]`` to
 ``x_a[17]``, +20.2 to +19.3 ps): its data arrive 1.0 ps later, spread over the cells (0.1 fF
 more on the net of ``_086228_``, 0.4 ps more slew at ``_088697_``), from the coupling of new or
-rerouted wires beside it, and the capture clock arrives 0.2 ps later. ``[frozen]`` holds V4 to M9 as the plan asks, and the four failing items
-stand in ``signoff/pending`` with this record as their reason.
+rerouted wires beside it, and the capture clock arrives 0.2 ps later. bfaefa3 held V4 to M9 in ``[frozen]`` and listed the four failing items in ``signoff/pending``.
+
+The router keeps out of blockages, and a blockage needs no layer range. The stage of 613f632
+keeps the steering and blocks every cut layer from V4 to V6 (the cuts within the router's range
+above M4) over the whole die, except within 40 nm of each of the base's own cuts (111,475 on V4,
+17,139 on V5, 19,472 on V6, power grid included). The cut spacing there is 34 nm, so no base cut
+meets a blockage and no new cut fits beside one, and no new wire can reach M5. The blockages are
+removed after routing. exp17e, the last attempt in the table above, is that stage with the hold
+edits alone: every changed net stayed on M2 to M4, and the only changes above M4 were three base
+vias taken off held nets. So the M1 to M4 target is missed by those three vias, and the layer
+plan's fall-back stands: ``[frozen]`` holds V5 to M9, and ``signoff/pending`` is empty.
 
 The setup edit
 --------------
@@ -170,6 +187,39 @@ The worst setup path of the base runs from ``gen_lane[3].u_lane.transport_differ
 and the trial moved them behind the nearest spare BUFx2. The path became +15.0 ps, since the
 spare's input and wire load the QN more than the four pins did, so the list leaves the setup path
 alone.
+
+With the hold edits alone, the ECO result's worst setup path is lane 5's
+(``gen_lane[5].u_lane.transport_difference_0[10]`` to ``x_a[17]``): +20.2 ps in the base,
++19.3 ps in exp17d and +19.4 ps in exp17e (sign-off +19.44 ps), against +20.1 ps for the base's
+worst. The flow's extraction of exp17e against the base puts the loss on small increases spread
+along the path (0.05 fF more on the net of ``_086228_``, 0.03 fF on ``_088697_``'s, 0.05 fF on the
+capture leaf) from the coupling of the new wires around the cluster ``spare_26``, which two hold
+edits use. Three trials, each the stage of 613f632 on exp17b's base on 6 threads:
+
+.. list-table:: Setup edits on lane 5's path
+   :header-rows: 1
+
+   * - trial
+     - edit
+     - result
+   * - exp17f
+     - the eight loads with 198 ps or more of the start flop's QN net (13 loads, 12.1 fF,
+       193.6 ps of slew) behind the nearest free BUFx2
+     - refused by the stage: the net runs on M5 in the base, so its new wiring would change a
+       held layer
+   * - exp17g
+     - three loads with +83.0, +142.7 and +160.0 ps (``_088692_/B``, ``_087347_/B``,
+       ``_086530_/B``) off the net of ``_086296_`` (M3, four loads, 4.2 fF), behind the nearest
+       free BUFx2
+     - lane 5's path +20.4 ps, the moved loads +27.3, +85.4 and +103.9 ps; worst setup +20.1
+       ps (lane 3's path, as in the base); 0 router violations, changed nets on M2 to M4
+   * - exp17h
+     - exp17g's edit and a second one taking two loads (+91.2 and +66.8 ps) off the net of
+       ``_086228_``
+     - lane 5's path +21.7 ps, but one moved load at +25.8 ps; worst setup +20.1 ps
+
+Both reach the base's worst setup, so the list takes exp17g's one edit as edit 48: one spare less,
+and no moved load under +27 ps.
 
 Figures
 -------

@@ -225,7 +225,7 @@ is an estimate.
      - 17-eco-on-its-base.rst
    * - exp17c and exp17d, the 47-edit metal-only ECO on exp17b's base, special-wire routing in two
        passes and then steered incremental routing
-     - da7fd7c (exp17c); the committed stage (exp17d)
+     - da7fd7c (exp17c); bfaefa3 (exp17d)
      - ECO result; exp17c's sign-off failed ``routing`` (146); exp17d passed ``routing``,
        ``equiv``, ``slack``, failed ``frozen`` on V4 to M6
      - +19.3 (flow and sign-off, SS)
@@ -235,7 +235,28 @@ is an estimate.
      - 0 (router)
      - 47 spares taken, no cell added
      - 17-eco-on-its-base.rst
-   * - 17 record run, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, stopped
+   * - exp17e, the hold edits with cuts V4 to V6 blocked but at the base's vias
+     - 613f632's stage without edit 48
+     - ECO result; ``--only frozen,equiv,routing,slack``: ``frozen`` (V4 up held) failed on
+       three VIA45 gone from held nets, the rest passed
+     - +19.44 (sign-off, SS)
+     - 0
+     - +12.58 (sign-off)
+     - 0
+     - 0 (router)
+     - 47 spares taken; changed nets on M2 to M4
+     - 17-eco-on-its-base.rst
+   * - exp17f to exp17h, setup edits on lane 5's path
+     - 613f632's stage with trial lists
+     - ECO result (exp17f refused by the stage: net on M5)
+     - +20.1 (flow, SS) in exp17g and exp17h
+     - 0
+     - +12.7 (flow)
+     - 0
+     - 0 (router)
+     - 48 and 49 spares taken
+     - 17-eco-on-its-base.rst
+   * - 17 (first try) record run, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, stopped
      - da7fd7c
      - base GDS (checksum equal to exp17b's), stopped in the ECO stage
      - not judged

@@ -3,7 +3,7 @@ dcu,bench_latency_cycles,28
 dcu,bench_pixel_cycles,20
 dcu,bench_power_from_ns,7562
 dcu,bench_power_to_ns,9742
-dcu,cell_area_um2,9145.26
+dcu,cell_area_um2,9145.33
 dcu,core_area_um2,37669.1
 dcu,die_area_um2,39378.6
 dcu,excepted_endpoints,2968
@@ -11,25 +11,25 @@ dcu,exceptions,14
 dcu,hold_slack_ns,0.00765
 dcu,max_delays_ns,1
 dcu,period_ns,1
-dcu,power_mw,69.2344
+dcu,power_mw,69.2334
 dcu,setup_slack_ns,0.020127
 dcu,synth_cells,65377
 dcu,timed_endpoints,31920
-dcu,wire_length_um,375511
+dcu,wire_length_um,375508
 dcu-eco,bench_latency_cycles,28
 dcu-eco,bench_pixel_cycles,20
 dcu-eco,bench_power_from_ns,7562
 dcu-eco,bench_power_to_ns,9742
-dcu-eco,cell_area_um2,9145.26
+dcu-eco,cell_area_um2,9145.33
 dcu-eco,core_area_um2,37669.1
 dcu-eco,die_area_um2,39378.6
 dcu-eco,excepted_endpoints,2968
 dcu-eco,exceptions,14
-dcu-eco,hold_slack_ns,0.010015
+dcu-eco,hold_slack_ns,0.012683
 dcu-eco,max_delays_ns,1
 dcu-eco,period_ns,1
-dcu-eco,power_mw,69.2358
-dcu-eco,setup_slack_ns,0.020127
+dcu-eco,power_mw,69.2459
+dcu-eco,setup_slack_ns,0.020113
 dcu-eco,synth_cells,65377
 dcu-eco,timed_endpoints,31920
-dcu-eco,wire_length_um,375638
+dcu-eco,wire_length_um,378259
