@@ -221,44 +221,63 @@ edits use. Three trials, each the stage of 613f632 on exp17b's base on 6 threads
 Both reach the base's worst setup, so the list takes exp17g's one edit as edit 48: one spare less,
 and no moved load under +27 ps.
 
+With edit 48 in, sign-off reads the ECO result's worst setup on lane 0's path
+(``gen_lane[0].u_lane.slope_difference[2]`` to ``coefficient[13]``) at +20.113 ps against the
+base's +20.127 ps on lane 3's (exp17i). The flow's extraction puts that path at +20.19 ps in the
+base and +20.11 ps after the ECO: 0.01 fF more on the nets of ``_064616_`` and ``_064683_``, and
+0.03 fF more on the clock trunk's net, which moves launch and capture by 0.02 and 0.03 ps. The
+target of no setup loss is missed by 0.014 ps; a fourth edit was not tried, since the record
+run and the clean call had started.
+
+exp17i's result with V4 and M5 held as well (``--only frozen`` on a copy of the configuration)
+finds the same three VIA45 gone as exp17e, and nothing else on V4 or M5.
+
 Figures
 -------
 
-.. list-table:: Release 1.2 against the 1.2.1 base and ECO result
+.. list-table:: Release 1.2 against the 1.2.1 base and ECO results
    :header-rows: 1
 
    * - figure
      - 1.2 (run 16)
      - 1.2.1 base (exp17b, sign-off)
-     - 1.2.1 ECO result (exp17d)
+     - exp17d (stage of bfaefa3)
+     - 1.2.1 ECO result (run 17)
    * - port registers off the mean ``clk`` arrival, worst corner
      - 40.3 ps, ``u_loader.write_set`` (chain 19's end)
      - 20.1 ps, ``u_input.beat_position[1]`` (an ``s_`` input, early by design)
      - not measured
+     - 20.2 ps, ``u_input.beat_position[1]``
    * - hold at FF
      - +10.0 ps (ECO result), +7.6 ps (base)
      - +7.65 ps
-     - +12.6 ps (sign-off)
+     - +12.6 ps
+     - +12.68 ps
    * - setup at SS
      - +20.1 ps
-     - +20.1 ps
-     - +19.3 ps (sign-off)
-   * - edits, spares taken, nets in the edit list's routing
+     - +20.13 ps (lane 3)
+     - +19.34 ps (lane 5)
+     - +20.11 ps (lane 0)
+   * - edits, spares taken, nets routed again
      - 8, 8, 22
      -
-     - 47 hold edits, 47 BUFx2, 113 nets
+     - 47, 47 BUFx2, 115
+     - 48, 48 BUFx2, 133
    * - layers changed by the ECO
      - M1 to M5, one via to M6
      -
      - M1 to M6 (``frozen`` on V4 up fails on V4 to M6)
+     - new shapes on M1 to M4; three base VIA45 removed (V4, M5); V5 to M9 unchanged
    * - design figures (own check): spares, farthest site, mean ``clk`` arrival, hold buffers
      - 1.08%, 21.6 um, 343.9 ps, 2,534
      -
-     - 1.08%, 21.6 um, 344.0 ps, 2,535 (on exp17c, the special-wire result of the same list)
+     -
+     - 1.08%, 21.6 um, 344.0 ps, 2,535
    * - power check at SS: full load, half load, idle; gating
      - 21.03 mW, 58.8%, 3.5%; 99.4%
      -
-     - 21.04 mW, 58.8%, 3.5%; 99.4% (exp17c)
+     -
+     - 21.04 mW, 58.8%, 3.5%; 99.4%
 
 exp17b's whole sign-off run (``signoff/dcu.toml --record``, 3 threads) ended SIGNOFF PASS with
 29 checks passed. Its recorded figures differ from run 16's base by 0.07 um2 of cell area,
@@ -269,13 +288,32 @@ reset, scan shift, power ratios, shift power) all passed; its sign-off run was s
 Run 17
 ------
 
+The first try of run 17, a clean clone of da7fd7c, was stopped in its ECO stage, which still ran
+the two-pass special-wire routing that exp17c had shown to fail sign-off's ``routing``. Its base
+had the checksum that the edit list names (c69d9cb9...2537), so the base that the committed flow
+builds is exp17b's, bit for bit.
+
+exp17i is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of 613f632 on exp17b's build folder,
+where only the ECO stage, the views, the picture and the sign-off runs were made again. Its ECO
+result is byte for byte exp17g's (same DEF), so the stage gives the same result on 6 and 8
+threads. Both sign-off runs failed only ``rebuilt``, on release 1.2's views; ``frozen`` (V5 up
+held) passed, and so did the own checks. Its views, ``runs/signoff.csv`` and picture are
+committed in 634bb4a, so that the clean call could start before run 17 ended.
+
 Run 17 is one ``make signoff SIGNOFF_FLAGS=--record`` call on 8 threads from a clean clone of
-da7fd7c with an empty build folder. Its base stages took 5,588 s while other runs shared the
-machine, and its ``8_final.def`` has the checksum that the edit list names
-(c69d9cb9...2537), so the base that the committed flow builds is exp17b's, bit for bit. Its ECO
-stage ran the two-pass special-wire routing that exp17c had shown to fail sign-off's
-``routing``, so the run was stopped there. No clean call of 1.2.1 has run.
+613f632 with an empty build folder and an empty ``HOME``.
 
-Not done: the record run and the clean call of the committed flow, the hand-off of a 1.2.1
-result, and a fix for the 0.8 ps of setup that the ECO costs on lane 5's path.
+It ran from 06:31 to 08:56 while other runs shared the machine; the stage times were 85 s for
+synthesis, 2,051 s for routing, 877 s for the metal-only ECO and 5,921 s for the base up to its GDS.
 
+- ``8_final.def`` has the checksum that the edit list names (c69d9cb9...2537).
+- ``9_eco_metal.def`` equals exp17i's byte for byte, and so do the three views, the picture and
+  the ``runs/signoff.csv`` that the run wrote: the files that 634bb4a commits.
+- ``signoff/dcu.toml``: SIGNOFF FAIL, 28 checks passed and ``rebuilt`` failed on release 1.2's
+  views (61 and 57 Liberty entries differ), as a record run on the commit before its views must.
+  Setup +20.127 ps, hold at FF +7.65 ps, port registers 20.1 ps off the mean, 30 of 30 mutants.
+- ``signoff/dcu_eco.toml``: SIGNOFF FAIL, 29 checks passed and ``rebuilt`` failed the same way;
+  ``frozen`` with V5 to M9 held passed. Setup +20.113 ps, hold at FF +12.683 ps, port registers
+  20.2 ps off the mean, 29 of 30 mutants (the ``align_valid`` proof, see the README).
+- Own checks: design figures, four-state reset, scan shift, power ratios and shift-mode power
+  passed.

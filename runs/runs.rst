@@ -266,3 +266,24 @@ is an estimate.
      -
      -
      - 17-eco-on-its-base.rst
+   * - exp17i, 613f632's ECO, views and both sign-off runs with ``--record`` on exp17b's build
+     - 613f632
+     - ECO result, views, two whole sign-off runs (``rebuilt`` failed on release 1.2's views)
+     - +20.113 (sign-off, SS)
+     - 0
+     - +12.683 (sign-off)
+     - 0
+     - 0
+     - 48 spares taken; views, csv and picture committed in 634bb4a
+     - 17-eco-on-its-base.rst
+   * - 17 record run, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+     - 613f632
+     - GDS of base and ECO result, two whole sign-off runs (``rebuilt`` failed on release 1.2's
+       views), own checks
+     - +20.127 base, +20.113 ECO result (sign-off, SS)
+     - 0
+     - +7.65 base, +12.683 ECO result
+     - 0
+     - 0
+     - 70,143 placed cells; outputs byte-equal to exp17i's
+     - 17-eco-on-its-base.rst; runs/signoff.csv
