@@ -8,7 +8,9 @@ block. The behaviour at the ports is in the DCU interface note, and the floorpla
 in the DCU plan.
 
 Every figure below names the run that made it. Release 1.2 (run 16) adds spare cells and a
-metal-only ECO to release 1.1 (run 14). Its outline, pins, supply pins and scan chains are those
+metal-only ECO to release 1.1 (run 14), and release 1.2.1 (run 18) chooses that ECO again on its
+own base and moves a late port register after routing; the generated port and spare tables are
+run 18's. Its outline, pins, supply pins and scan chains are those
 of run 14, and its LEF abstract differs only in the comment line, so those tables keep run 14's
 name. When the block is rebuilt, the figures are taken again from the new run, table by table. Figures that rest on the SRAM's
 typical-only view are marked as estimates.
@@ -256,7 +258,8 @@ most 20 registers. It has 60 ps of skew in the sign-off report, and the port reg
 ``clk`` lie within 31 ps of the mean arrival at every corner (run 14, sign-off). The worst
 register clock-pin slew is 37.4 ps at TT (run 14). In release 1.2 the mean ``clk`` arrival at SS
 is 344 ps, the skew 67 ps, the port registers lie within 40 ps of the mean, and the worst
-clock-pin slew is 33.6 ps (run 16, sign-off). The Liberty views give the earliest and
+clock-pin slew is 33.6 ps (run 16, sign-off). In release 1.2.1 the port registers lie within
+20.2 ps of the mean, the mean arrival is 344 ps and the skew 66 ps (run 18, sign-off). The Liberty views give the earliest and
 latest arrival at the block's sinks as the clock-tree path of the ``clk`` pin (the generated
 tables below).
 
@@ -387,7 +390,7 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, 7,197 flops in all, and a l
 at once takes 367 shifts. ASAP7's scan flops have only an inverting output, so the data inverts at
 every stage, and the scan chain table gives each stage's polarity. The registers of each gated
 clock net follow each other in a chain. Shift timing holds with +642 ps of setup at SS and
-+10.0 ps of hold at FF (run 16, sign-off of the released layout). The 80 spare flops are scan
++12.7 ps of hold at FF (run 18, sign-off of the released layout). The 80 spare flops are scan
 flops off the chains, with SI and SE tied low. No test patterns or fault coverage
 figures have been made.
 
@@ -566,26 +569,27 @@ flop's leaf, and one that splices it into a chain changes the scan chain table.
 Known weaknesses
 ----------------
 
-.. list-table:: Known weaknesses (run 16 unless noted)
+.. list-table:: Known weaknesses (run 18 unless noted)
    :header-rows: 1
 
    * - item
      - figure
      - what it means for the chip
    * - hold at FF
-     - +10.0 ps, from ``t_data[25]`` to ``u_loader.beat_data[25]``, a port path with 0 ps of
-       minimum input delay (+7.6 ps on a shift path in the base before the metal-only ECO)
+     - +12.7 ps, from ``gen_lane[8].u_lane.x_a[17]`` to ``slope_a[17]``, inside the block
+       (+7.65 ps on a shift path in the base before the metal-only ECO); the ``t_data`` port
+       paths have 0 ps of minimum input delay
      - more hold uncertainty on the block would break it, and any delay outside the block on
        ``t_data`` adds to the margin
    * - setup at SS
-     - +20.1 ps, from ``gen_lane[3].u_lane.transport_difference_1[2]`` to
-       ``gen_lane[3].u_lane.x_b[11]``, inside the block
+     - +20.1 ps, from ``gen_lane[0].u_lane.slope_difference[2]`` to
+       ``gen_lane[0].u_lane.coefficient[13]``, inside the block
      - none at the ports
    * - port registers off the mean ``clk`` arrival
-     - 40.3 ps against the limit of 50 ps (30.8 ps in run 14)
+     - 20.2 ps against the limit of 50 ps (30.8 ps in run 14, 40.3 ps in run 16)
      - a chip clock that arrives later at the ``clk`` pin moves every port budget with it
    * - ``t_ready`` output setup at SS
-     - +81.0 ps against its 550 ps budget and 10 fF (clock report session on the final SPEF)
+     - +78.4 ps against its 550 ps budget and 10 fF (sign-off's output setup)
      - the DMA's path from the pin must stay within the budget
    * - SRAM timing and power
      - typical-only view, 10% timing derate; at full load 10.8 mW from the view (power
@@ -593,18 +597,18 @@ Known weaknesses
        to the view
      - budget 32 mW for the SRAM row, and every SRAM figure is an estimate
    * - hold buffers on the ``s_`` ports
-     - 1,230 buffers, 0.19 mW at SS at full load (power check, per instance)
+     - 1,230 buffers, 0.19 mW at SS at full load (run 14, power check, per instance)
      - none at the ports, the power figures above include them
    * - ``shift`` mode power
-     - 3.94 mW of standard cells at SS from zero-delay simulation, glitches not counted
+     - 3.94 mW of standard cells at SS from zero-delay simulation, glitches not counted (run 16)
      - budget some margin over the figure for the test mode
    * - cell count
-     - 70,142 placed cells without taps and fill (760 spares and 80 ties among them), 65,377
+     - 70,143 placed cells without taps and fill (760 spares and 80 ties among them), 65,377
        after synthesis, within the planned size
        of about 76,000 (DCU plan, Planned size), against the first estimate of about 50,000
      - none at the fixed outline
    * - surviving mutants
-     - two in the sign-off of run 16: the reset value of the registered ``s_valid`` (control
+     - two in the sign-off of run 18: the reset value of the registered ``s_valid`` (control
        mutants), and ``gen_lane[7].u_lane.align_valid`` held at 1, whose proof in sign-off ends
        undecided on a loaded machine (decided in run 14). ``make formal-mutant`` proves both
        equivalent (``MUTANT=input_reset`` and ``MUTANT=align_valid``)

@@ -287,3 +287,15 @@ is an estimate.
      - 0
      - 70,143 placed cells; outputs byte-equal to exp17i's
      - 17-eco-on-its-base.rst; runs/signoff.csv
+   * - 18 clean call of 634bb4a from a clean clone, two ``make signoff`` calls (the first
+       stopped for memory), then the release runs and the hand-off on its build
+     - 634bb4a
+     - GDS of base and ECO result, two whole sign-off runs (SIGNOFF PASS both), own checks,
+       release runs, hand-off read-back
+     - +20.127 base, +20.113 ECO result (sign-off, SS)
+     - 0
+     - +7.65 base, +12.683 ECO result
+     - 0
+     - 0
+     - outputs byte-equal to run 17's
+     - 18-clean-call.rst
