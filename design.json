@@ -42,7 +42,8 @@
       "+test=ring",
       "+test=table_errors",
       "+test=overrate",
-      "+test=random"
+      "+test=random",
+      "+test=table_realign"
     ]
   },
   "spec": "doc/interface.rst",

@@ -141,10 +141,11 @@ Second review
      - After one late table, all later fields run with the table meant for the field before,
        and no further flag is set.
      - high
-     - One table per field. A late count (field starts that found no pending table while the
-       active set was valid) gives the number of tables to discard before another can become
-       pending. A table discarded for an error counts as one.
-     - ``table_swap``
+     - One table per field. A late count (field starts that found no pending table, with or
+       without a valid set) gives the number of tables to discard before another can become
+       pending. A table discarded for an error counts as one, and when none is owed it stands
+       for the next field's table.
+     - ``table_swap``, ``table_realign``
    * - S3. Whether a disabled slice acts on ``s_start`` was left open
      - One reading misaligned all later tables after a core reset.
      - medium

@@ -261,6 +261,7 @@ class Dcu:
         self.flags = Flags()
         self.pending = False
         self.late_count = 0
+        self.standing_discard = False    # an errored table stands for the next field's
         self.table_count = 0
         self.discarding = False
         self.running = False
@@ -389,6 +390,8 @@ class Dcu:
         self._raise_flag(cycle, "table_error")
         if self.late_count:
             self.late_count -= 1
+        else:
+            self.standing_discard = True
 
     def _field_start(self, cycle):
         if self.pending:
@@ -396,9 +399,11 @@ class Dcu:
             self.flags.active_valid = True
             self.pending = False
             self.log.append((cycle, "swap"))
-        elif self.flags.active_valid:
+        else:
             self._raise_flag(cycle, "table_late")
-            self.late_count = min(self.late_count + 1, LATE_COUNT_MAX)
+            if not self.standing_discard:
+                self.late_count = min(self.late_count + 1, LATE_COUNT_MAX)
+        self.standing_discard = False
 
         if self.period is not None:
             self.period = None

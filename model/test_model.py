@@ -328,6 +328,189 @@ def error_counts_as_late():
     expect(events(dcu, "table_discarded"), [], "no complete table discarded")
 
 
+def field_results(*values):
+    return [uniform_beat(value) for value in values]
+
+
+@test
+def late_without_valid_set():
+    dcu = model.Dcu()
+    stimulus = Stimulus(dcu)
+    stimulus.configure(enable=True)
+    stimulus.period(start=True)
+    expect((dcu.flags.table_late, dcu.late_count), (True, 1), "field start with no set")
+    expect(dcu.flags.active_valid, False, "no valid set")
+    stimulus.table(uniform_table(100))
+    expect((dcu.pending, dcu.late_count), (False, 0), "late table discarded")
+    stimulus.table(uniform_table(200))
+    expect(dcu.pending, True, "next table pending")
+    stimulus.period(start=True)
+    expect(results(dcu.finish()), [uniform_beat(200)], "outputs")
+
+
+def errored_field(broken_table):
+    dcu, stimulus = started(100)
+    stimulus.period(start=True)
+    stimulus.table(uniform_table(200))
+    stimulus.period(start=True)
+    broken_table(stimulus)
+    expect((dcu.flags.table_error, dcu.late_count, dcu.standing_discard), (True, 0, True),
+           "after the broken table")
+    stimulus.period(start=True)
+    expect((dcu.flags.table_late, dcu.late_count, dcu.standing_discard), (True, 0, False),
+           "field start after the broken table")
+    for value in (400, 500):
+        stimulus.table(uniform_table(value))
+        expect(dcu.pending, True, f"table {value} pending")
+        stimulus.period(start=True)
+    expect(results(dcu.finish()), field_results(100, 200, 200, 400, 500),
+           "tables of fields 1 to 5")
+    expect(len(events(dcu, "table_late")), 1, "table_late events")
+
+
+@test
+def misplaced_last_stands_for_next_field():
+    errored_field(lambda stimulus: stimulus.table(uniform_table(300)[:601]))
+
+
+@test
+def missing_last_stands_for_next_field():
+    errored_field(lambda stimulus: stimulus.table(uniform_table(300) + [word([300])],
+                                                  last={model.TABLE_BEATS}))
+
+
+@test
+def second_error_before_field_start():
+    dcu, stimulus = started(100)
+    stimulus.period(start=True)
+    stimulus.table(uniform_table(200)[:10])
+    stimulus.table(uniform_table(200)[:20])
+    expect((len(events(dcu, "table_error")), dcu.late_count), (2, 0), "two errors")
+    stimulus.period(start=True)
+    expect(dcu.late_count, 0, "late count after the field start")
+    stimulus.table(uniform_table(300))
+    expect(dcu.pending, True, "next table pending")
+
+
+@test
+def field_start_ends_standing_discard():
+    dcu, stimulus = started(100)
+    stimulus.period(start=True)
+    stimulus.table(uniform_table(200)[:10])
+    stimulus.table(uniform_table(300))
+    stimulus.period(start=True)
+    expect((dcu.late_count, dcu.standing_discard), (0, False), "swap with a standing discard")
+    stimulus.period(start=True)
+    expect(dcu.late_count, 1, "late field after the swap")
+    stimulus.table(uniform_table(400))
+    expect(dcu.pending, False, "late table discarded")
+
+    dcu, stimulus = started(100)
+    stimulus.period(start=True)
+    stimulus.table(uniform_table(200)[:10])
+    dcu.reset(stimulus.cycle)
+    stimulus.cycle += 10
+    expect(dcu.standing_discard, False, "standing discard after a reset")
+    stimulus.period(start=True)
+    expect(dcu.late_count, 1, "late field after the reset")
+
+
+def table_at_field_start(dcu, stimulus, words):
+    start = stimulus.cycle + len(words) - 1
+    stimulus.table(words[:-1], last=set())
+    dcu.sample(start, True, 0, model.pack_samples([64] * model.CHANNELS))
+    dcu.table(start, words[-1], True)
+    stimulus.cycle = start + 1
+    stimulus.beats(7, 64)
+
+
+@test
+def table_ends_at_field_start():
+    dcu, stimulus = started(100)
+    stimulus.period(start=True)
+    table_at_field_start(dcu, stimulus, uniform_table(200))
+    expect((dcu.pending, dcu.late_count, dcu.flags.table_late), (False, 0, True),
+           "complete table at a late field start")
+
+    stimulus.table(uniform_table(300)[:10])
+    expect(dcu.standing_discard, True, "error before the field start")
+    table_at_field_start(dcu, stimulus, uniform_table(400)[:20])
+    expect((dcu.late_count, dcu.standing_discard), (0, True),
+           "error at a field start that used the earlier one")
+    stimulus.period(start=True)
+    expect(dcu.late_count, 0, "late count after the following field start")
+    stimulus.table(uniform_table(500))
+    stimulus.period(start=True)
+    expect(results(dcu.finish()), field_results(100, 100, 100, 100, 500),
+           "tables of the fields")
+
+    dcu = model.Dcu()
+    stimulus = Stimulus(dcu)
+    stimulus.configure(enable=True)
+    stimulus.period(start=True)
+    stimulus.table(uniform_table(100)[:30])
+    expect((dcu.late_count, dcu.standing_discard), (0, False), "error as the late table")
+    table_at_field_start(dcu, stimulus, uniform_table(200))
+    expect((dcu.late_count, dcu.pending), (0, False), "table at a field start with no set")
+    stimulus.table(uniform_table(300))
+    expect(dcu.pending, True, "next table pending")
+    stimulus.period(start=True)
+    expect(results(dcu.finish()), field_results(300), "only the third field runs")
+
+
+def field_beat_cycle(start, n):
+    return start + 5 * (n // 2) + n % 2
+
+
+@test
+def reset_before_field_start():
+    # Table t holds 100 t, so each output names its table.
+    data = model.pack_samples([64] * model.CHANNELS)
+    for field_cycles, first_running in ((2400, 5), (1200, 8)):
+        starts = [10000 + field_cycles * field for field in range(9)]
+        reset = starts[3] - 500
+        schedule = [(0, 0, "configure", model.Config(enable=True)),
+                    (reset, 0, "reset"),
+                    (reset + 40, 0, "configure", model.Config(enable=True))]
+
+        def send(table, cycle):
+            for index in range(model.TABLE_BEATS):
+                if cycle + index < reset or table > 4 or cycle > reset:
+                    schedule.append((cycle + index, 1, "table", word([100 * table]),
+                                     index == model.TABLE_BEATS - 1))
+            return cycle + model.TABLE_BEATS
+
+        for table, cycle in ((1, 100), (2, starts[0] + 20), (3, starts[1] + 20),
+                             (4, starts[2] + 20)):
+            send(table, cycle)
+        ready = send(4, reset + 12)
+        for table in range(5, 10):
+            ready = send(table, max(ready, starts[table - 2] + 20))
+
+        for start in starts:
+            for n in range(8 * field_cycles // 20):
+                cycle = field_beat_cycle(start, n)
+                if not reset <= cycle < reset + 20:
+                    schedule.append((cycle, 2, "sample", n == 0, 0, data))
+
+        dcu = model.Dcu()
+        for cycle, order, kind, *arguments in sorted(schedule, key=lambda event: event[:2]):
+            getattr(dcu, kind)(cycle, *arguments)
+        outputs = dcu.finish()
+
+        for field, start in enumerate(starts, start=1):
+            beats = [beat.data for beat in outputs if start <= beat.close < start + field_cycles]
+            what = f"outputs of field {field} of {field_cycles} cycles"
+            if field == 3:
+                expect(set(beats), {uniform_beat(300)}, what)
+            elif 4 <= field < first_running:
+                expect(beats, [], what)
+            else:
+                expect(beats, [uniform_beat(100 * field)] * (field_cycles // 20), what)
+        expect(len(events(dcu, "table_late")), first_running - 4, "late fields")
+        expect(dcu.late_count, 0, "late count at the end")
+
+
 @test
 def short_period():
     dcu = model.Dcu()
@@ -534,7 +717,8 @@ def check_case(folder):
 
 def cases_test(cases):
     def generated_cases():
-        folders = {folder.name: folder for folder in sorted(cases.iterdir()) if folder.is_dir()}
+        folders = {folder.name: folder for folder in sorted(cases.iterdir())
+                   if folder.is_dir() and any(folder.glob("*.hex"))}
         expect(sorted(folders), ["halfload", "random", "workload"], "case folders")
         for name, folder in folders.items():
             config, coverage = check_case(folder)

@@ -53,9 +53,9 @@ module dcu_ring (
 
   assign request_open = request_toggle != acknowledge_synchronized;
   assign update_accepted = ~reset & ring_update & ~request_open;
-  assign shift_accepted = ~reset & ring_shift & ~request_open & ~ring_capture;
+  assign shift_accepted = ~reset & ring_shift & ~request_open & ~ring_update & ~ring_capture;
   assign capture_accepted = ~reset & ring_capture;
-  assign command_ignored = ~reset & ((ring_update & request_open) | (ring_shift & (request_open | ring_capture)));
+  assign command_ignored = ~reset & ((ring_update & request_open) | (ring_shift & (request_open | ring_update | ring_capture)));
   assign gate_enable = ring_shift | ring_update | ring_capture;
 
   // REQUEST AND BUSY

@@ -63,18 +63,30 @@ module dcu_table_loader (
 
   // LATE COUNT
   // A field start without a pending set and a finished table at the same edge cancel out,
-  // so the table is discarded as late and the count is unchanged.
+  // so the table is discarded as late and the count is unchanged. A table discarded for an
+  // error while no late table is owed was the next field's table, so the next field start
+  // without a pending set keeps the count instead of raising it.
   logic [3:0] late_count;
+  logic       early_discard;  // next field's table already discarded
+  logic       late_field;
   logic       late_rise;
   logic       late_fall;
 
-  assign late_rise = field_start & ~table_pending & active_valid;
+  assign late_field = field_start & ~table_pending;
+  assign late_rise = late_field & ~early_discard;
   assign late_fall = (table_done | table_broken) & ((late_count != 4'd0) | late_rise);
-  assign table_late_event = late_rise;
+  assign table_late_event = late_field;
 
   always_ff @(posedge loader_clk) begin
     if (reset || (late_rise != late_fall)) begin
       late_count <= reset ? 4'd0 : late_fall ? late_count - 4'd1 : late_count + 4'(late_count != 4'd15);
+    end
+  end
+
+  // A field start uses the discard, and a table broken at that edge is the following field's.
+  always_ff @(posedge loader_clk) begin
+    if (reset || field_start || table_broken) begin
+      early_discard <= reset ? 1'b0 : table_broken & ~late_fall;
     end
   end
 
@@ -117,7 +129,8 @@ module dcu_table_loader (
   // READY
   // The beat taken at an edge is judged only at the next one, so ready falls at once when a
   // beat 1,023 is taken that will make the set pending. A late count, a field start in the
-  // input register or at the ports now, or a missing t_last mean a discard, and ready stays 1.
+  // input register or at the ports now that will raise it, or a missing t_last mean a
+  // discard, and ready stays 1.
   logic shadow_in_use;
   logic final_next;
   logic final_pending;
@@ -125,7 +138,7 @@ module dcu_table_loader (
 
   assign shadow_in_use = (period_open & (period_set != active_set)) | (issue_valid & (issue_set != active_set));
   assign final_next = ~discarding & (beat_valid ? ~beat_last & (beat_count == 10'd1022) : count_end);
-  assign final_pending = t_valid & ready & final_next & t_last & (late_count == 4'd0) & ~late_rise & ~(field_start_next & active_valid);
+  assign final_pending = t_valid & ready & final_next & t_last & (late_count == 4'd0) & ~late_rise & ~(field_start_next & ~(early_discard & ~field_start));
   assign done_pending = table_done & ~late_fall;
 
   always_ff @(posedge clk) begin

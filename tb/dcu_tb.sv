@@ -145,6 +145,7 @@ module dcu_tb;
 
   initial begin
     #(WATCHDOG_NS);
+    if (test_name == "table_realign") #(WATCHDOG_NS);   // four bring-ups with long fields
     fail("watchdog: the run did not finish in time");
     finish_run();
   end
@@ -241,6 +242,7 @@ module dcu_tb;
   int active_set;
   logic pending;
   int late_count;
+  logic standing_discard;   // an errored table stands for the next field's
   int load_count;
   logic load_discard;
   logic running;
@@ -333,6 +335,7 @@ module dcu_tb;
     active_set = 0;
     pending = 1'b0;
     late_count = 0;
+    standing_discard = 1'b0;
     load_count = 0;
     load_discard = 1'b0;
     model_flags = '0;
@@ -388,17 +391,18 @@ module dcu_tb;
         flights.push_back('{period_set, edge_index, 1'b0});
         period_open = 1'b0;
       end
-      note($sformatf("field start, pending %0d, late count %0d", pending, late_count));
+      note($sformatf("field start, pending %0d, late count %0d, standing discard %0d", pending, late_count, standing_discard));
       if (pending) begin
         active_set = 1 - active_set;
         set_valid[active_set] = 1'b1;
         pending = 1'b0;
         swap_edge = edge_index;
         status_change_ns = $realtime;
-      end else if (set_valid[active_set]) begin
+      end else begin
         set_flag(TABLE_LATE);
-        if (late_count < 15) late_count++;
+        if (!standing_discard && late_count < 15) late_count++;
       end
+      standing_discard = 1'b0;
       running = model_enable && set_valid[active_set];
     end
 
@@ -423,6 +427,12 @@ module dcu_tb;
     end
   endfunction
 
+  function automatic void table_error();
+    set_flag(TABLE_ERROR);
+    if (late_count > 0) late_count--;
+    else standing_discard = 1'b1;
+  endfunction
+
   function automatic void model_table(logic last, logic [127:0] word);
     if (load_discard) begin
       if (last) load_discard = 1'b0;
@@ -433,8 +443,7 @@ module dcu_tb;
     if (load_count == TABLE_BEATS - 1) begin
       load_count = 0;
       if (!last) begin
-        set_flag(TABLE_ERROR);
-        if (late_count > 0) late_count--;
+        table_error();
         load_discard = 1'b1;
       end else if (late_count > 0) begin
         late_count--;
@@ -442,8 +451,7 @@ module dcu_tb;
         pending = 1'b1;
       end
     end else if (last) begin
-      set_flag(TABLE_ERROR);
-      if (late_count > 0) late_count--;
+      table_error();
       load_count = 0;
     end else begin
       load_count++;
@@ -518,6 +526,7 @@ module dcu_tb;
     logic [127:0] word;
   } table_beat_t;
   table_beat_t dma_queue[$];
+  logic [127:0] sent_table [16][TABLE_BEATS];
   logic dma_on;
   logic hold_last_beat;   // t_last waits for the next field-start beat
   int table_end_starts;
@@ -770,7 +779,7 @@ module dcu_tb;
       end
     end
     if (shift) begin
-      if (request_open || capture) begin
+      if (request_open || update || capture) begin
         ring_busy_model = 1'b1;
       end else begin
         chain = {data, chain[730:1]};
@@ -963,6 +972,16 @@ module dcu_tb;
     for (int beat = 0; beat < TABLE_BEATS; beat++) push_table_beat(beat == TABLE_BEATS - 1, random_128());
   endfunction
 
+  function automatic void resend_table(int number);
+    for (int beat = 0; beat < TABLE_BEATS; beat++) push_table_beat(beat == TABLE_BEATS - 1, sent_table[number][beat]);
+  endfunction
+
+  // Same draws as push_random_table, kept by number for the field checks.
+  function automatic void push_numbered_table(int number);
+    for (int beat = 0; beat < TABLE_BEATS; beat++) sent_table[number][beat] = random_128();
+    resend_table(number);
+  endfunction
+
   function automatic void push_misplaced_table(int last_beat);
     for (int beat = 0; beat <= last_beat; beat++) push_table_beat(beat == last_beat, random_128());
   endfunction
@@ -1025,11 +1044,56 @@ module dcu_tb;
         ring_update_command();
       end
       begin
-        push_random_table();
+        push_numbered_table(1);
         dma_on = 1'b1;
       end
     join
     wait_pending("the first table");
+  endtask
+
+  // FIELDS
+  int field_periods;
+  int field_table;          // table number of the field in progress, 0 for none
+  int field_first_period;
+  logic field_cut;          // a reset cut the field in progress
+
+  function automatic void check_field_periods(int number);
+    int periods = period_close.size() - field_first_period;
+    int needed = field_table > 0 ? field_periods : 0;
+    if (number > 0 && !field_cut && periods != needed)
+      fail($sformatf("field %0d issued %0d periods, the run needs %0d", number, periods, needed));
+  endfunction
+
+  function automatic void check_field_table(int number, int table_number);
+    if (table_number == 0) begin
+      if (set_valid[active_set]) fail($sformatf("field %0d runs a valid set, the run needs none", number));
+      return;
+    end
+    if (!set_valid[active_set]) begin
+      fail($sformatf("field %0d has no valid set, the run needs table %0d", number, table_number));
+      return;
+    end
+    for (int beat = 0; beat < TABLE_BEATS; beat++)
+      if (table_memory[active_set][beat] != sent_table[table_number][beat]) begin
+        fail($sformatf("field %0d does not run table %0d", number, table_number));
+        return;
+      end
+  endfunction
+
+  // Queues the field's first period and returns once the model has taken its start.
+  task automatic start_field(int number, int table_number);
+    stream_periods(1, 1'b1);
+    while (cycle < last_start_edge) @(phase_event);
+    check_field_periods(number - 1);
+    field_table = table_number;
+    field_first_period = period_close.size();
+    field_cut = 1'b0;
+    check_field_table(number, table_number);
+  endtask
+
+  task automatic end_fields(int last_field);
+    wait_drain();
+    check_field_periods(last_field);
   endtask
 
   // CASE FILES
@@ -1289,11 +1353,12 @@ module dcu_tb;
     // tables invalid and the slice disabled after the reset
     wait_cycles(100);
     request_start(1);
+    push_random_table();   // that start was late, so the table loading now is discarded
     wait_pending("the table loaded after the reset");
     request_start(1);
     wait_cycles(80);
     read_status(status);
-    for (int flag = OVERRUN; flag <= RING_BUSY; flag++) expect_status(status, flag, 1'b0);
+    for (int flag = OVERRUN; flag <= RING_BUSY; flag++) expect_status(status, flag, flag == TABLE_LATE);
     expect_status(status, ACTIVE_VALID, 1'b1);
     ring_update_command();
     wait_cycles(40);
@@ -1322,12 +1387,13 @@ module dcu_tb;
     request_start(1);
     wait_cycles(80);
     push_random_table();
+    push_random_table();
     wait_pending("the table loaded after the idle reset");
     request_start(1);
     wait_cycles(150);
     stop_stream();
     read_status(status);
-    expect_status(status, TABLE_LATE, 1'b0);
+    expect_status(status, TABLE_LATE, 1'b1);
     expect_status(status, SHORT_PERIOD, 1'b0);
     expect_status(status, ACTIVE_VALID, 1'b1);
   endtask
@@ -1471,6 +1537,11 @@ module dcu_tb;
     stop_stream();
     read_status(status);
     expect_status(status, RING_BUSY, 1'b0);
+
+    // ring_shift at the edge of ring_update, after a core reset
+    pulse_core_reset(5);
+    wait_cycles(10);
+    ring_update_with_shift();
   endtask
 
   // Design review S2 and S3: table errors, a field start inside a period, a disabled slice at a field start.
@@ -1590,6 +1661,148 @@ module dcu_tb;
     read_status(status);
   endtask
 
+  // Design review S2: a table discarded for an error while no table is owed stands for the next
+  // field, so only that field runs the previous table.
+  task automatic error_late_fields(logic unterminated);
+    load_first_table_and_config(random_config());
+    field_periods = 60;
+    stream_begin();
+    for (int field = 1; field <= 8; field++) begin
+      start_field(field, field == 3 ? 2 : field);
+      if (field == 2 && unterminated) push_unterminated_table(1);
+      else if (field == 2) push_misplaced_table(600);
+      else if (field < 8) push_numbered_table(field + 1);
+      if (field == 2 || field == 3) begin
+        fork
+          stream_periods(field_periods - 1, 1'b0);
+          begin
+            wait_cycles(300);
+            read_status(status);
+            expect_status(status, TABLE_ERROR, field == 3);
+            expect_status(status, TABLE_LATE, field == 3);
+            if (field == 3 && late_count != 0) fail($sformatf("bench: late count %0d in field 3", late_count));
+          end
+        join
+      end else begin
+        stream_periods(field_periods - 1, 1'b0);
+      end
+    end
+    end_fields(8);
+    read_status(status);
+    for (int flag = OVERRUN; flag <= RING_BUSY; flag++) expect_status(status, flag, flag == TABLE_LATE || flag == TABLE_ERROR);
+    expect_status(status, ACTIVE_VALID, 1'b1);
+  endtask
+
+  // After a core reset the DMA starts over with the table for the next field, and every field
+  // that starts before it is complete runs no table.
+  task automatic realign_fields(int periods, int first_running, int last_field);
+    int field_cycles = 20 * periods;
+    load_first_table_and_config(random_config());
+    field_periods = periods;
+    stream_begin();
+    for (int field = 1; field <= last_field; field++) begin
+      start_field(field, field < 4 || field >= first_running ? field : 0);
+      if (field < last_field) push_numbered_table(field + 1);
+      if (field == 3) begin
+        fork
+          stream_periods(periods - 1, 1'b0);
+          begin
+            // rst_n low for five cycles, 500 cycles before field 4, and table 4 again after it
+            while (cycle < last_start_edge + field_cycles - 501) @(phase_event);
+            field_cut = 1'b1;
+            core_reset_fall();
+            while (cycle < reset_fall_edge + 3) @(phase_event);
+            dma_queue.delete();
+            wait_cycles(1);
+            core_reset_rise();
+            resend_table(4);
+            ring_align();
+            ring_update_command();
+          end
+        join
+      end else if (field == 4) begin
+        fork
+          stream_periods(periods - 1, 1'b0);
+          begin
+            wait_cycles(field_cycles / 2);
+            read_status(status);
+            expect_status(status, TABLE_LATE, 1'b1);
+            expect_status(status, ACTIVE_VALID, 1'b0);
+          end
+        join
+      end else begin
+        stream_periods(periods - 1, 1'b0);
+      end
+    end
+    end_fields(last_field);
+    read_status(status);
+    for (int flag = OVERRUN; flag <= RING_BUSY; flag++) expect_status(status, flag, flag == TABLE_LATE);
+    expect_status(status, ACTIVE_VALID, 1'b1);
+  endtask
+
+  task automatic run_table_realign();
+    error_late_fields(1'b0);
+
+    // again after a core reset, with t_last one beat late
+    pulse_core_reset(5);
+    wait_cycles(10);
+    error_late_fields(1'b1);
+
+    // core reset late in field 3
+    pulse_core_reset(5);
+    wait_cycles(10);
+    realign_fields(120, 5, 9);
+
+    // shorter fields: tables 4 to 7 each finish after their field has started
+    pulse_core_reset(5);
+    wait_cycles(10);
+    realign_fields(60, 8, 10);
+  endtask
+
+  // Design review R7: ring_shift at the edge of ring_update, with no request open, is refused and
+  // the update takes the chain as it was.
+  task automatic ring_update_with_shift();
+    logic [730:0] image = random_config();
+    logic [730:0] observed;
+    image[0] = 1'b1;    // ring_out shows a shift
+    image[1] = 1'b0;
+    image[9] = 1'b0;    // a copy one bit on would be disabled and in 16x
+    image[10] = 1'b1;
+    for (int select = 0; select < BEAMS * TAPS; select++)
+      image[11 + 5 * select +: 5] = 5'(4 * random_below(6) + 1 + random_below(2));   // bits 1 and 0 differ
+    fork
+      begin
+        ring_align();
+        ring_write(image);
+        ring_step(1'b1, ~image[730], 1'b1, 1'b0);
+        ring_idle(4);
+      end
+      begin
+        push_random_table();
+        dma_on = 1'b1;
+      end
+    join
+    if (ring_out != image[0]) fail("the shift at the edge of the update was taken");
+    wait_pending("the first table");
+    stream_begin();
+    stream_periods(20, 1'b1);
+    wait_drain();
+
+    // shift the chain out and the image back in behind it
+    for (int position = 0; position < CHAIN_BITS; position++) begin
+      observed[position] = ring_out;
+      ring_step(1'b1, image[position], 1'b0, 1'b0);
+    end
+    for (int position = 0; position < CHAIN_BITS; position++)
+      if (observed[position] != image[position]) begin
+        fail($sformatf("chain bit %0d reads %0d after the update, the image holds %0d", position, observed[position], image[position]));
+        break;
+      end
+    read_status(status);
+    expect_status(status, RING_BUSY, 1'b1);
+    for (int flag = OVERRUN; flag <= OVERFLOW; flag++) expect_status(status, flag, 1'b0);
+  endtask
+
   // MAIN
   int seed;
 
@@ -1625,6 +1838,10 @@ module dcu_tb;
     driven_beat = '0;
     driven_t_valid = 1'b0;
     driven_table_beat = '0;
+    field_periods = 0;
+    field_table = 0;
+    field_first_period = 0;
+    field_cut = 1'b0;
     driven_m_ready = 1'b0;
     seen_t_ready = 1'b0;
     seen_m_valid = 1'b0;
@@ -1707,6 +1924,7 @@ module dcu_tb;
       "table_errors": run_table_errors();
       "overrate": run_overrate();
       "random": run_random();
+      "table_realign": run_table_realign();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (beat_queue.size() > 0 || expected_queue.size() > 0) fail("the run ended with traffic outstanding");
