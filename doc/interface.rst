@@ -155,16 +155,19 @@ oversampling mode and the active table set are latched at the period's first bea
 ``enable`` is sampled there too. An open period always runs to its end.
 
 A beat with ``s_start`` is a field start. Table swap and late counting (below) happen at every
-field start, also while the slice is disabled. The swap comes first, so the running check and the
-period that the field-start beat opens see the newly active set, and field N uses table N.
+field start, also while the slice is disabled or has no valid set. The swap comes first, so the
+running check and the period that the field-start beat opens see the newly active set, and field
+N uses table N.
 
 A table beat taken at the same edge as a field start is stored after the field start has been
 handled (bench run ``table_swap``). A table whose last beat is taken at that edge is therefore
-not yet pending there. With a valid active set, the field keeps that set and ``table_late`` is
-set, the table is then discarded as the late one with the late count unchanged, and ``t_ready``
-stays 1 (bench run ``table_swap``). A table that ends with a misplaced or missing ``t_last`` at
-that edge is discarded as the late one in the same way. With no valid set yet, the table becomes
-pending after the field start and is swapped in at the next one.
+not yet pending there. The field keeps its set, or stays without one, and ``table_late`` is set.
+The table is then discarded as the late one with the late count unchanged, and ``t_ready`` stays
+1 (bench run ``table_swap``). A table that ends with a misplaced or missing ``t_last`` at that
+edge is discarded as the late one in the same way. Where an earlier discarded table stands for
+this field (below), the late count stays 0 at the field start, so a complete table ending at
+that edge becomes pending and one with a misplaced or missing ``t_last`` stands for the next
+field.
 
 If a period is open at a field start, it is discarded and ``short_period`` is set, and the
 field-start beat then starts a new period (bench run ``table_errors``). This holds also where the
@@ -209,33 +212,38 @@ active.
    * - beat 1,023 with ``t_last``, late count above 0
      - the table is discarded and the late count falls by one
    * - ``t_last`` on an earlier beat
-     - the table is discarded, ``table_error`` is set, the late count falls by one if above 0,
-       and the next beat starts a new table
+     - the table is discarded and ``table_error`` is set; the late count falls by one if above
+       0, and at 0 the table stands for the next field; the next beat starts a new table
    * - beat 1,023 without ``t_last``
-     - the table is discarded, ``table_error`` is set, the late count falls by one if above 0,
-       and beats are discarded up to and including the next one with ``t_last``
+     - as for an early ``t_last``, and beats are discarded up to and including the next one
+       with ``t_last``
    * - field start, a pending set
      - the sets swap: the pending set becomes active and valid
-   * - field start, no pending set, the active set valid
-     - the active set is kept, ``table_late`` is set and the late count rises by one
-       (saturating at 15)
-   * - field start, no valid set yet
-     - nothing; beats stay ignored
+   * - field start, no pending set
+     - the active set is kept, valid or not, and ``table_late`` is set; the late count rises by
+       one (saturating at 15) unless a discarded table stands for this field
    * - core reset
-     - both sets invalid, set A active, no pending set, late count 0. A table being loaded is
-       abandoned, and the DMA sends the next table from its first beat (bench run
-       ``core_reset``)
+     - both sets invalid, set A active, no pending set, late count 0, no discarded table
+       standing. A table being loaded is abandoned, and the DMA sends the next table from its
+       first beat (bench run ``core_reset``)
 
 The DMA sends exactly one table per field, for the field after the one in progress. The late
 count keeps the tables aligned with the fields: when table N arrives after field N has started,
-field N runs with the previous table, table N is discarded when it completes, and table N+1 is
-used for field N+1. A table discarded for an error counts as the late one.
+field N runs with the previous table, or with none after a core reset, table N is discarded when
+it completes, and table N+1 is used for field N+1 (bench run ``table_realign``). A table
+discarded for an error counts as the late one. Sent on time, it stands for the next field's
+table: the next field start finds no pending set, keeps the active set and sets ``table_late``,
+but leaves the late count at 0, so the following table is used for the following field (bench
+run ``table_realign``). Every field start ends this, also one that finds a pending set, and a
+second discarded table before it changes nothing more.
 
 ``t_ready`` is 1 when the core is out of reset, no set is pending and no period in flight uses
 the shadow set. A period is in flight from its first beat until its last SRAM read. So after a
-swap, ``t_ready`` stays low until the last period of the old field has been read, and at most
-18 cycles after that field's last beat. Table writes and coefficient reads therefore never meet
-on one SRAM, and a table loads while the active set is read (bench run ``table_swap``).
+swap, ``t_ready`` stays low until the last period of the old field has been read. A beat can be
+taken again at the latest from the later of the third rising edge after the edge that samples
+``s_start`` and the 19th rising edge after the edge that samples the old field's last beat.
+Table writes and coefficient reads therefore never meet on one SRAM, and a table loads while the
+active set is read (bench run ``table_swap``).
 
 Arithmetic
 ----------
@@ -282,11 +290,11 @@ moves to the output register at the edge where the waiting beat is taken, so ``m
 (bench run ``backpressure``). A beat that completes at the edge where the waiting beat is taken
 goes straight to the output register at that edge.
 
-A period is dropped whole, and ``overflow`` is set, when its beam 0 reaches the output while the
-assembly buffer holds a complete beat that cannot move to the output register in that cycle
-(``m_valid`` is 1 and ``m_ready`` is 0). Beats already buffered are sent in order (bench run
-``backpressure``). A core reset discards a waiting beat with both buffers (bench run
-``core_reset``).
+A period is dropped whole, and ``overflow`` is set, when the assembly buffer holds a complete
+beat that cannot move to the output register at the 12th rising ``clk`` edge after the edge that
+samples the period's last beat, that is, when ``m_valid`` is 1 and ``m_ready`` is 0 at that
+edge. Beats already buffered are sent in order (bench run ``backpressure``). A core reset
+discards a waiting beat with both buffers (bench run ``core_reset``).
 
 Latency is counted in ``clk`` cycles from the rising edge that samples a period's last beat to
 the rising edge at which its output beat is taken, with ``m_ready`` held at 1. It is 28 cycles
@@ -315,7 +323,8 @@ The ring is a 731-bit shift chain on ``ring_clk``. Chain bit 0 drives ``ring_out
    * - ``ring_shift`` while a request is open
      - ignored; ``ring_busy`` is set (bench runs ``ring`` and ``ring_reset``)
    * - ``ring_shift`` in the cycle of ``ring_update``, or with ``ring_capture``
-     - ignored; ``ring_busy`` is set
+     - the shift is ignored and ``ring_busy`` is set; the update or capture acts as above
+       (bench run ``ring``)
 
 ``ring_update`` and ``ring_capture`` in one cycle both act. A capture loads the ``ring_busy`` value
 from before its edge, and a command ignored at the same edge sets ``ring_busy`` again after it.
@@ -326,10 +335,12 @@ is for ``rst_n``. A ring reset that meets an open request ends it as given under
 resets, and a reset between two shifts keeps the chain's data (bench run ``ring_reset``).
 
 A request opens at the edge that samples ``ring_update`` and closes once the core's acknowledge
-has crossed back. It is always closed after three ``ring_clk`` cycles while ``clk`` runs, also
-while the core is in reset (bench run ``ring``). The ring master must hold ``ring_shift`` low
-for the four ``ring_clk`` cycles after ``ring_update``. The core copies the whole configuration
-at one ``clk`` edge, and applies it from that edge on.
+has crossed back. While ``clk`` runs, a command at the third rising ``ring_clk`` edge after the
+one that samples ``ring_update`` finds the request closed, also while the core is in reset
+(bench run ``ring``). The ring master must hold ``ring_shift`` low for the four ``ring_clk``
+cycles after ``ring_update``. The core copies the whole configuration at one ``clk`` edge, the
+third or fourth rising edge after the ``ring_clk`` edge that samples ``ring_update`` (the request
+passes a two-flop synchroniser), and beats sampled from that edge on see it.
 
 .. list-table:: Chain bits
    :header-rows: 1
@@ -393,7 +404,8 @@ When changes apply
 
 An update that is copied while a period is open or issuing leaves that period's mode, table set
 and enable as they were latched at its first beat. Its tap selects change at the copy edge, so
-the beams issued after that edge use the new selects.
+the beams issued after that edge use the new selects. A period's beams issue in ascending
+order, one per ``clk`` cycle, so the new selects take a final run of the period's beams.
 
 Scan
 ----

@@ -208,8 +208,11 @@ Clocks, modes and constraints
      - 10 ns, asynchronous to ``clk``
      - 10 ns
 
-The modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1). Each mode has an SDC
-file, which holds ``scan_en`` by case analysis. Setup is closed at SS (0.63 V, 100 C), and hold
+The modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1 while the chains
+shift). Each mode has an SDC file. The ``func`` file holds ``scan_en`` at 0 by case analysis.
+The ``shift`` file leaves it free, so that its paths to every SE pin and clock-gate test enable
+are timed at 10 ns against its 4 ns budget, from a ``clk`` reference for the core's chains and a
+``ring_clk`` reference for the ring's. Setup is closed at SS (0.63 V, 100 C), and hold
 at SS and FF. Uncertainty is 30 ps for setup and 8 ps for hold on both clocks. Cells and nets
 are derated by 5% early and late. The SRAMs have only a typical view (0.7 V, 25 C), so they are
 derated by 10% and SRAM path figures at SS or FF are estimates.
@@ -561,6 +564,11 @@ One change followed the freeze, for the half-load miss of the power-ratio check 
 final netlist (run 10). The lane group's first-level gate is split in two at the multiply. It
 does not change what is seen at the ports.
 
+A second change brings the loader and the ring to the rules of the interface note (run 19). A
+field start without a pending set counts as late whether or not a set is valid, a table
+discarded for an error while no late table is owed stands for the next field's table, and a
+shift at the edge of an update is ignored. The block was laid out again from synthesis.
+
 SRAM row
 ~~~~~~~~
 
@@ -811,7 +819,8 @@ self-checking testbench checks every output beat against it.
      - reset of the ring alone
    * - ``ring``
      - update with a shift exactly four cycles later, a shift one cycle early (``ring_busy``),
-       capture, an update during a core reset
+       capture, an update during a core reset, ``ring_shift`` with ``ring_update`` in one cycle
+       (the chain kept and copied as it was, ``ring_busy``)
      - R7
    * - ``table_errors``
      - early and missing ``t_last``, a field start inside a period, ``s_start`` while disabled
@@ -820,6 +829,12 @@ self-checking testbench checks every output beat against it.
      - one period above the legal rate, the earlier beat exact, the later period dropped with
        ``overrun``
      - R1
+   * - ``table_realign``
+     - one table per field: a table with an early ``t_last``, then one without ``t_last`` on
+       beat 1,023, each sent on time; a core reset late in a field with the stream running and
+       the documented recovery, with fields of 2,400 and of 1,200 cycles; the table that each
+       field runs, against the model
+     - S2, reset of the core alone
    * - ``random``
      - random traffic, tables, stalls and ring commands against the model
      - interactions between the above
