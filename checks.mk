@@ -16,18 +16,24 @@ define check_run
 	@set -o pipefail; $(2) 2>&1 | grep -v -e "^swig/python detected" -e "ORD-0039" | tee $(CHECKS_DIR)/$(1).txt
 endef
 
-.PHONY: checks check-scan check-reset check-power check-shift-power check-figures
+.PHONY: checks check-scan check-reset check-power check-shift-power check-figures check-scan-enable
 
 # Every check runs, and the first failure is reported at the end.
 checks:
 	@status=0; \
-	for target in check-figures check-reset check-scan check-power check-shift-power; do \
+	for target in check-figures check-reset check-scan check-scan-enable check-power check-shift-power; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
 
 check-scan: $(CHECK_DATABASE)
 	$(call check_run,scan_shift_check,python3 scripts/scan_shift_check.py $(CHECK_DATABASE) --table $(CHECK_CHAINS) --out $(CHECKS_DIR)/scan)
+
+# scan_en in the shift constraints, one corner a session. Sign-off's crossing rule
+# does not take its two clock references, so this stands in for that item.
+check-scan-enable: $(CHECK_DATABASE)
+	$(call check_run,scan_enable_ss,CHECK_DATABASE=$(CHECK_DATABASE) CHECK_CORNER=SS $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) openroad -no_init -exit scripts/scan_enable_check.tcl)
+	$(call check_run,scan_enable_ff,CHECK_DATABASE=$(CHECK_DATABASE) CHECK_CORNER=FF $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) openroad -no_init -exit scripts/scan_enable_check.tcl)
 
 check-reset: $(RESET_NETLISTS)
 	$(call check_run,reset_xcheck,python3 scripts/reset_xcheck.py $(RESET_NETLISTS) --out $(CHECKS_DIR)/reset)

@@ -219,6 +219,7 @@ Clocks
 ``clk`` and ``ring_clk`` are asynchronous to each other. Every crossing between them inside the
 block ends in a synchroniser or is held still by a synchronised handshake, so the chip needs no
 relation between the two. ``clk`` enters on the south edge and ``ring_clk`` on the north edge.
+``ring_clk`` may stop between ring sequences.
 
 .. list-table:: Clock insertion delay, pin to register clock pins (run 14)
    :header-rows: 1
@@ -301,9 +302,13 @@ carries 10 fF because the DMA sits across the die.
      - ``clk``
      - 400 ps
      - 4 ns
-   * - ``scan_en``, ``scan_in[29:0]``, ``scan_out[29:0]``
+   * - ``scan_in[29:0]``, ``scan_out[29:0]``
      - ``clk``
      - 500 ps
+     - 4 ns
+   * - ``scan_en``
+     - ``clk`` and ``ring_clk``
+     - held at 0, no budget
      - 4 ns
    * - ``scan_in[31:30]``, ``scan_out[31:30]``
      - ``ring_clk``
@@ -318,8 +323,10 @@ carries 10 fF because the DMA sits across the die.
      - 1 ns to the reset synchroniser, no hold check
      - 1 ns, no hold check
 
-The block was closed against these budgets with 30 ps of setup and 8 ps of hold uncertainty and a
-5% derate on cells and wires. The timing that results at each pin is listed below.
+``scan_en`` is a constant 0 in ``func``, so it has no budget there. In ``shift`` it enables the
+chains of both clocks, and its 4 ns budget holds against each of them. The block was closed
+against these budgets with 30 ps of setup and 8 ps of hold uncertainty and a 5% derate on cells
+and wires. The timing that results at each pin is listed below.
 
 .. include:: integration_ports.rst
 

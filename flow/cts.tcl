@@ -256,8 +256,8 @@ puts [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps (fast)" \
     [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 
 # TIMING REPAIR
-# As in placement, scan_en is left free so that the shift paths get hold repair,
-# and setup from scan_en is cut because it is timed in shift mode.
+# As in placement, scan_en is left free so that the shift paths get hold repair.
+# Its setup is cut because it is constant 0 in func and timed in shift mode at 10 ns.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 100

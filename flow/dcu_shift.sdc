@@ -7,11 +7,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# MODE
-# scan_en is high while shifting, so every scan flop takes SI and every clock gate
-# is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [get_ports t_ready]
@@ -59,6 +54,19 @@ set_input_delay {*}$ring_outside -max 4000 $ring_scan_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
+
+# SCAN ENABLE
+# scan_en is left free, so that its paths to every SE pin and clock-gate test enable
+# are timed. It also drives the SE pins of the ring's chains, so it has a ring_clk
+# reference beside its clk one.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$ring_outside -max 4000 -add_delay $scan_enable
+set_input_delay {*}$ring_outside -min 0 -add_delay $scan_enable
+# The tester holds scan_en for the whole shift, and each flop is timed against its
+# own clock's reference above, so a path from one reference to the other clock's
+# flops is no crossing.
+set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]
 
 # CLOCK CROSSINGS
 # clk and ring_clk are asynchronous. Every crossing ends in a synchroniser or

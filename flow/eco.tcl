@@ -92,8 +92,8 @@ foreach inst [$block getInsts] {
 }
 set signatures_before [net_signatures $block]
 
-# As in the route stage, scan_en is left free for hold repair and its setup is
-# timed in shift mode only.
+# As in the route stage, scan_en is left free for hold repair. Its setup is cut
+# because it is constant 0 in func and timed in shift mode at 10 ns.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 global_route -start_incremental

@@ -7,9 +7,9 @@ set_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Repair runs with scan_en free, so that the shift paths into SI get hold repair.
-# OpenSTA cannot time shift mode itself, because an ICG with SE at 1 passes no
-# clock edge. Setup from scan_en is cut here only, since it is timed at 10 ns in
-# shift mode. The func case analysis is put back for the reports.
+# scan_en is constant 0 in func, so its setup is cut under the 1 ns func clock.
+# Sign-off times it in shift mode at 10 ns, to every SE pin and clock gate, against
+# its 4 ns input budget. The func case analysis is put back for the reports.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 

@@ -20,8 +20,8 @@ read_constraints $flow_dir/dcu_func.sdc
 estimate_parasitics -global_routing
 
 # REPAIR AT GLOBAL ROUTE
-# As in the earlier stages, scan_en is left free for hold repair and its setup is
-# timed in shift mode only.
+# As in the earlier stages, scan_en is left free for hold repair. Its setup is cut
+# because it is constant 0 in func and timed in shift mode at 10 ns.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 global_route -start_incremental
