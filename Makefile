@@ -4,11 +4,14 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 THREADS ?= 8
 # CLOCK_TREE=stock rebuilds release 1.0's clock tree and scan order.
 CLOCK_TREE ?= designed
-# SPARES=clusters adds the spare cell clusters after global placement, and the
-# metal-only ECO of eco/edits.tsv then makes the released database.
+# SPARES=clusters adds the spare cell clusters after global placement.
 SPARES ?= clusters
+# METAL_ECO=edits releases the metal-only ECO of eco/edits.tsv on the finished base.
+# The list names its base by checksum, so it runs only on the base that it was
+# chosen on (release 1.2.1, 634bb4a); the released database is otherwise 8_final.
+METAL_ECO ?= none
 ECO_EDITS ?= eco/edits.tsv
-RELEASE_STAGE := $(if $(filter clusters,$(SPARES)),9_eco_metal,8_final)
+RELEASE_STAGE := $(if $(filter edits,$(METAL_ECO)),9_eco_metal,8_final)
 SIGNOFF_CONFIG ?= signoff/dcu.toml
 ECO_SIGNOFF_CONFIG ?= signoff/dcu_eco.toml
 SIGNOFF_FLAGS ?=

@@ -32,7 +32,7 @@ endef
 # HAND-OFF SET
 # The rules name the final GDS and the views, so the Makefile's stages run
 # first where they are out of date.
-handoff: $(BUILD_DIR)/reports/handoff_readback.txt $(if $(filter 9_eco_metal,$(RELEASE_STAGE)),$(BUILD_DIR)/reports/spare_table.txt)
+handoff: $(BUILD_DIR)/reports/handoff_readback.txt $(if $(filter clusters,$(SPARES)),$(BUILD_DIR)/reports/spare_table.txt)
 
 $(HANDOFF)/dcu.gds: $(BUILD_DIR)/$(RELEASE_STAGE).gds
 	$(call handoff_copy,$<)

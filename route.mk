@@ -108,9 +108,9 @@ $(B)/views/dcu_ff.lib: $(B)/views.stamp
 
 # SIGN-OFF
 # The sign-off runs and the project's own checks run side by side, each into its
-# own log, and the target fails if any of them failed. With spares, the base and
-# the metal-only ECO result are each judged in full, the second also against the
-# base by its [frozen] table. The checks call make by name, so that make -n
+# own log, and the target fails if any of them failed. With METAL_ECO=edits, the
+# base and the metal-only ECO result are each judged in full, the second also
+# against the base by its [frozen] table. The checks call make by name, so that make -n
 # does not start them.
 SIGNOFF_THREADS ?= 6
 ECO_SIGNOFF := $(if $(filter 9_eco_metal,$(RELEASE_STAGE)),signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff-eco -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS),true)
