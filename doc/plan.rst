@@ -720,9 +720,9 @@ power check), under 1% of the 0.22 mW that the standard cells leak at SS (run 14
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-``flow/eco_metal.tcl`` (``make eco-metal``) applies the edit list ``eco/edits.tsv`` to the
-finished base database (``8_final.odb``) and writes ``9_eco_metal``, which is the released
-database. For each edit it takes the nearest free spare of the named kind, moves the spare's
+``flow/eco_metal.tcl`` (``make eco-metal METAL_ECO=edits``) applies the edit list
+``eco/edits.tsv`` to the finished base database (``8_final.odb``) and writes ``9_eco_metal``,
+which is then the released database. Without a fix the routed base is released. For each edit it takes the nearest free spare of the named kind, moves the spare's
 inputs from its tie to the new nets, and reconnects the loads. No cell is added, moved, resized
 or removed, and the fill and tie cells stay.
 

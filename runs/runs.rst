@@ -299,3 +299,14 @@ is an estimate.
      - 0
      - outputs byte-equal to run 17's
      - 18-clean-call.rst
+   * - 19 new layout from synthesis with the repaired loader and ring, record run
+     - 6d3f376 (flow), 7834962 (its views)
+     - GDS, whole sign-off run (OPEN on ``constrained``, ``rebuilt`` failed on release 1.2.1's
+       views), own checks, hand-off read-back
+     - +12.5 (sign-off, SS)
+     - 0
+     - +8.6 (``func``), +1.4 (``shift``)
+     - 0
+     - 0
+     - 9,140 (70,055 placed cells)
+     - 19-repaired-rules.rst; runs/signoff.csv
