@@ -139,5 +139,33 @@ above, and passed on the same build after the change.
      - 29 of 30, 19 of 20; 241 and 197 of 241 and 197
      - 29 of 30, 20 of 20; 244 and 201 of 244 and 201
 
-Not done in this run: a release run, since ``--release`` cannot pass while the ``tool:`` row
+The committed tree (views of 7834962) was then judged on run 19's build with ``signoff run
+signoff/dcu.toml``:
+
+::
+
+   SIGNOFF OPEN dcu (not signed off): 29 passed; open: constrained;
+     not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` and ``record`` passed, so the committed views and figures are those of the build.
+The local CI run of a5d4a3f (``.ci/run`` on a clean clone, ``HOME`` unset) then failed in the
+early sign-off run on the placed design, on the same ``crossings/shift`` item, because the early
+run counts no ordinary pending row. The row was added under its early name as well (c1b684c).
+
+Run 20 is the clean call of 7834962: one ``make signoff THREADS=8`` from a clean clone with an
+empty build folder and an empty ``HOME``, in about 89 minutes of stages and 25 of sign-off. Its
+``1_synth.v``, ``8_final.def`` and views are byte-equal to run 19's.
+
+::
+
+   SIGNOFF OPEN dcu (not signed off): 28 passed; open: constrained;
+     not applicable: lock, frozen, antenna, levels, faults
+   PASS scan_enable_check: all 7340 endpoints of scan_en timed for setup and hold at SS
+   PASS scan_enable_check: all 7340 endpoints of scan_en timed for setup and hold at FF
+   sign-off 0, ECO sign-off 0, checks 0
+
+``lock`` is not applicable in a clone outside the project folder. Its sign-off decided the
+align_valid mutant (30 of 30 and 20 of 20 caught).
+
+Not done in these runs: a release run, since ``--release`` cannot pass while the ``tool:`` row
 stands, and a metal-only ECO on the new base.

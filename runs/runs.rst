@@ -310,3 +310,14 @@ is an estimate.
      - 0
      - 9,140 (70,055 placed cells)
      - 19-repaired-rules.rst; runs/signoff.csv
+   * - 20 clean call of 7834962, one ``make signoff`` from a clean clone
+     - 7834962
+     - GDS, whole sign-off run (OPEN on ``constrained``; ``rebuilt`` and ``record`` pass), own
+       checks
+     - +12.5 (sign-off, SS)
+     - 0
+     - +8.6 (``func``), +1.4 (``shift``)
+     - 0
+     - 0
+     - outputs byte-equal to run 19's
+     - 19-repaired-rules.rst
