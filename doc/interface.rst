@@ -216,26 +216,31 @@ active.
        0, and at 0 the table stands for the next field; the next beat starts a new table
    * - beat 1,023 without ``t_last``
      - as for an early ``t_last``, and beats are discarded up to and including the next one
-       with ``t_last``
+       with ``t_last``. If that ``t_last`` ends the next table, the next table is lost with the
+       bad one, and from then on every table is discarded as late until a core reset
    * - field start, a pending set
      - the sets swap: the pending set becomes active and valid
    * - field start, no pending set
      - the active set is kept, valid or not, and ``table_late`` is set; the late count rises by
-       one (saturating at 15) unless a discarded table stands for this field
+       one (saturating at 15) unless a discarded table stands for this field or no table beat
+       has been taken since the core reset
    * - core reset
      - both sets invalid, set A active, no pending set, late count 0, no discarded table
-       standing. A table being loaded is abandoned, and the DMA sends the next table from its
-       first beat (bench run ``core_reset``)
+       standing, no table beat taken. A table being loaded is abandoned, and the DMA sends the
+       next table from its first beat (bench run ``core_reset``)
 
 The DMA sends exactly one table per field, for the field after the one in progress. The late
 count keeps the tables aligned with the fields: when table N arrives after field N has started,
 field N runs with the previous table, or with none after a core reset, table N is discarded when
-it completes, and table N+1 is used for field N+1 (bench run ``table_realign``). A table
-discarded for an error counts as the late one. Sent on time, it stands for the next field's
-table: the next field start finds no pending set, keeps the active set and sets ``table_late``,
-but leaves the late count at 0, so the following table is used for the following field (bench
-run ``table_realign``). Every field start ends this, also one that finds a pending set, and a
-second discarded table before it changes nothing more.
+it completes, and table N+1 is used for field N+1 (bench run ``table_realign``). After a core
+reset, a field start before the DMA's first beat owes no table, so the DMA may start over at any
+time with the table for the next field, and the promise above applies to that table (bench run
+``table_realign``). A beat taken at the edge that samples ``s_start`` counts as taken after that
+field start. A table discarded for an error counts as the late one. Sent on time, it stands for
+the next field's table: the next field start finds no pending set, keeps the active set and sets
+``table_late``, but leaves the late count at 0, so the following table is used for the following
+field (bench run ``table_realign``). Every field start ends this, also one that finds a pending
+set, and a second discarded table before it changes nothing more.
 
 ``t_ready`` is 1 when the core is out of reset, no set is pending and no period in flight uses
 the shadow set. A period is in flight from its first beat until its last SRAM read. So after a

@@ -262,6 +262,7 @@ class Dcu:
         self.pending = False
         self.late_count = 0
         self.standing_discard = False    # an errored table stands for the next field's
+        self.first_beat = None           # cycle of the first table beat since the core reset
         self.table_count = 0
         self.discarding = False
         self.running = False
@@ -322,6 +323,9 @@ class Dcu:
         busy = self.shadow_busy[shadow]
         if busy is not None and cycle <= busy:
             raise ProtocolError(f"table beat at cycle {cycle} while set {shadow} is still read")
+
+        if self.first_beat is None:
+            self.first_beat = cycle
 
         if self.discarding:
             self.discarding = not last
@@ -401,7 +405,8 @@ class Dcu:
             self.log.append((cycle, "swap"))
         else:
             self._raise_flag(cycle, "table_late")
-            if not self.standing_discard:
+            owed = self.first_beat is not None and self.first_beat < cycle
+            if owed and not self.standing_discard:
                 self.late_count = min(self.late_count + 1, LATE_COUNT_MAX)
         self.standing_discard = False
 

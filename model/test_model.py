@@ -337,15 +337,41 @@ def late_without_valid_set():
     dcu = model.Dcu()
     stimulus = Stimulus(dcu)
     stimulus.configure(enable=True)
+    words = uniform_table(100)
+    stimulus.table(words[:5], last=set())
     stimulus.period(start=True)
     expect((dcu.flags.table_late, dcu.late_count), (True, 1), "field start with no set")
     expect(dcu.flags.active_valid, False, "no valid set")
-    stimulus.table(uniform_table(100))
+    stimulus.table(words[5:])
     expect((dcu.pending, dcu.late_count), (False, 0), "late table discarded")
     stimulus.table(uniform_table(200))
     expect(dcu.pending, True, "next table pending")
     stimulus.period(start=True)
     expect(results(dcu.finish()), [uniform_beat(200)], "outputs")
+
+
+@test
+def field_starts_before_first_beat():
+    dcu = model.Dcu()
+    stimulus = Stimulus(dcu)
+    stimulus.configure(enable=True)
+    stimulus.period(start=True)
+    stimulus.period(start=True)
+    expect((dcu.flags.table_late, dcu.late_count), (True, 0), "field starts before any beat")
+    stimulus.table(uniform_table(100))
+    expect(dcu.pending, True, "first table pending")
+    stimulus.period(start=True)
+    expect(results(dcu.finish()), [uniform_beat(100)], "outputs")
+
+    # a first beat at the field start's edge comes after it, in either call order
+    data = model.pack_samples([64] * model.CHANNELS)
+    for table_first in (False, True):
+        dcu = model.Dcu()
+        dcu.configure(0, model.Config(enable=True))
+        events_at_start = [(dcu.sample, (100, True, 0, data)), (dcu.table, (100, word([100]), False))]
+        for call, arguments in events_at_start[::-1] if table_first else events_at_start:
+            call(*arguments)
+        expect(dcu.late_count, 0, f"beat and field start at one edge, table first {table_first}")
 
 
 def errored_field(broken_table):
@@ -411,6 +437,7 @@ def field_start_ends_standing_discard():
     dcu.reset(stimulus.cycle)
     stimulus.cycle += 10
     expect(dcu.standing_discard, False, "standing discard after a reset")
+    stimulus.table(uniform_table(300)[:5], last=set())
     stimulus.period(start=True)
     expect(dcu.late_count, 1, "late field after the reset")
 
@@ -447,8 +474,9 @@ def table_ends_at_field_start():
     dcu = model.Dcu()
     stimulus = Stimulus(dcu)
     stimulus.configure(enable=True)
+    stimulus.table(uniform_table(100)[:5], last=set())
     stimulus.period(start=True)
-    stimulus.table(uniform_table(100)[:30])
+    stimulus.table(uniform_table(100)[:25])
     expect((dcu.late_count, dcu.standing_discard), (0, False), "error as the late table")
     table_at_field_start(dcu, stimulus, uniform_table(200))
     expect((dcu.late_count, dcu.pending), (0, False), "table at a field start with no set")
@@ -462,53 +490,72 @@ def field_beat_cycle(start, n):
     return start + 5 * (n // 2) + n % 2
 
 
+def reset_in_field_3(field_cycles, restart_table, restart):
+    """Core reset 500 cycles before field 4. The DMA starts over at cycle restart(starts)
+    with restart_table and then sends table t from 20 cycles into field t - 1. Table t
+    holds 100 t, so each output names its table."""
+    data = model.pack_samples([64] * model.CHANNELS)
+    starts = [10000 + field_cycles * field for field in range(9)]
+    reset = starts[3] - 500
+    schedule = [(0, 0, "configure", model.Config(enable=True)),
+                (reset, 0, "reset"),
+                (reset + 40, 0, "configure", model.Config(enable=True))]
+
+    def send(table, cycle):
+        for index in range(model.TABLE_BEATS):
+            if cycle + index < reset or cycle > reset:
+                schedule.append((cycle + index, 1, "table", word([100 * table]),
+                                 index == model.TABLE_BEATS - 1))
+        return cycle + model.TABLE_BEATS
+
+    for table, cycle in ((1, 100), (2, starts[0] + 20), (3, starts[1] + 20),
+                         (4, starts[2] + 20)):
+        send(table, cycle)
+    ready = send(restart_table, restart(starts))
+    for table in range(restart_table + 1, 10):
+        ready = send(table, max(ready, starts[table - 2] + 20))
+
+    for start in starts:
+        for n in range(8 * field_cycles // 20):
+            cycle = field_beat_cycle(start, n)
+            if not reset <= cycle < reset + 20:
+                schedule.append((cycle, 2, "sample", n == 0, 0, data))
+
+    dcu = model.Dcu()
+    for cycle, order, kind, *arguments in sorted(schedule, key=lambda event: event[:2]):
+        getattr(dcu, kind)(cycle, *arguments)
+    return dcu, starts, dcu.finish()
+
+
+def check_fields(dcu, starts, outputs, field_cycles, first_running):
+    for field, start in enumerate(starts, start=1):
+        beats = [beat.data for beat in outputs if start <= beat.close < start + field_cycles]
+        what = f"outputs of field {field} of {field_cycles} cycles"
+        if field == 3:
+            expect(set(beats), {uniform_beat(300)}, what)
+        elif 4 <= field < first_running:
+            expect(beats, [], what)
+        else:
+            expect(beats, [uniform_beat(100 * field)] * (field_cycles // 20), what)
+    expect(len(events(dcu, "table_late")), first_running - 4, "late fields")
+    expect(dcu.late_count, 0, "late count at the end")
+
+
 @test
 def reset_before_field_start():
-    # Table t holds 100 t, so each output names its table.
-    data = model.pack_samples([64] * model.CHANNELS)
     for field_cycles, first_running in ((2400, 5), (1200, 8)):
-        starts = [10000 + field_cycles * field for field in range(9)]
-        reset = starts[3] - 500
-        schedule = [(0, 0, "configure", model.Config(enable=True)),
-                    (reset, 0, "reset"),
-                    (reset + 40, 0, "configure", model.Config(enable=True))]
+        dcu, starts, outputs = reset_in_field_3(field_cycles, 4, lambda starts: starts[3] - 488)
+        check_fields(dcu, starts, outputs, field_cycles, first_running)
 
-        def send(table, cycle):
-            for index in range(model.TABLE_BEATS):
-                if cycle + index < reset or table > 4 or cycle > reset:
-                    schedule.append((cycle + index, 1, "table", word([100 * table]),
-                                     index == model.TABLE_BEATS - 1))
-            return cycle + model.TABLE_BEATS
 
-        for table, cycle in ((1, 100), (2, starts[0] + 20), (3, starts[1] + 20),
-                             (4, starts[2] + 20)):
-            send(table, cycle)
-        ready = send(4, reset + 12)
-        for table in range(5, 10):
-            ready = send(table, max(ready, starts[table - 2] + 20))
-
-        for start in starts:
-            for n in range(8 * field_cycles // 20):
-                cycle = field_beat_cycle(start, n)
-                if not reset <= cycle < reset + 20:
-                    schedule.append((cycle, 2, "sample", n == 0, 0, data))
-
-        dcu = model.Dcu()
-        for cycle, order, kind, *arguments in sorted(schedule, key=lambda event: event[:2]):
-            getattr(dcu, kind)(cycle, *arguments)
-        outputs = dcu.finish()
-
-        for field, start in enumerate(starts, start=1):
-            beats = [beat.data for beat in outputs if start <= beat.close < start + field_cycles]
-            what = f"outputs of field {field} of {field_cycles} cycles"
-            if field == 3:
-                expect(set(beats), {uniform_beat(300)}, what)
-            elif 4 <= field < first_running:
-                expect(beats, [], what)
-            else:
-                expect(beats, [uniform_beat(100 * field)] * (field_cycles // 20), what)
-        expect(len(events(dcu, "table_late")), first_running - 4, "late fields")
-        expect(dcu.late_count, 0, "late count at the end")
+@test
+def restart_after_field_start():
+    # table 5 from 200 cycles into field 4, or table 8 from 200 cycles into field 7
+    for field_cycles, restart_table, first_running in ((2400, 5, 5), (1200, 5, 6),
+                                                       (2400, 8, 8), (1200, 8, 9)):
+        dcu, starts, outputs = reset_in_field_3(
+            field_cycles, restart_table, lambda starts: starts[restart_table - 2] + 200)
+        check_fields(dcu, starts, outputs, field_cycles, first_running)
 
 
 @test

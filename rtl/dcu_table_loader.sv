@@ -65,21 +65,29 @@ module dcu_table_loader (
   // A field start without a pending set and a finished table at the same edge cancel out,
   // so the table is discarded as late and the count is unchanged. A table discarded for an
   // error while no late table is owed was the next field's table, so the next field start
-  // without a pending set keeps the count instead of raising it.
+  // without a pending set keeps the count instead of raising it. After a core reset the DMA
+  // starts over with the next field's table, so field starts before its first beat owe none.
   logic [3:0] late_count;
-  logic       early_discard;  // next field's table already discarded
+  logic       early_discard;    // next field's table already discarded
+  logic       loading_started;  // a beat taken since the core reset
   logic       late_field;
   logic       late_rise;
   logic       late_fall;
 
   assign late_field = field_start & ~table_pending;
-  assign late_rise = late_field & ~early_discard;
+  assign late_rise = late_field & ~early_discard & loading_started;
   assign late_fall = (table_done | table_broken) & ((late_count != 4'd0) | late_rise);
   assign table_late_event = late_field;
 
   always_ff @(posedge loader_clk) begin
     if (reset || (late_rise != late_fall)) begin
       late_count <= reset ? 4'd0 : late_fall ? late_count - 4'd1 : late_count + 4'(late_count != 4'd15);
+    end
+  end
+
+  always_ff @(posedge loader_clk) begin
+    if (reset || beat_valid) begin
+      loading_started <= ~reset;
     end
   end
 

@@ -145,7 +145,7 @@ module dcu_tb;
 
   initial begin
     #(WATCHDOG_NS);
-    if (test_name == "table_realign") #(WATCHDOG_NS);   // four bring-ups with long fields
+    if (test_name == "table_realign") #(2 * WATCHDOG_NS);   // seven bring-ups with long fields
     fail("watchdog: the run did not finish in time");
     finish_run();
   end
@@ -243,6 +243,7 @@ module dcu_tb;
   logic pending;
   int late_count;
   logic standing_discard;   // an errored table stands for the next field's
+  logic table_begun;        // a table beat taken since the core reset
   int load_count;
   logic load_discard;
   logic running;
@@ -336,6 +337,7 @@ module dcu_tb;
     pending = 1'b0;
     late_count = 0;
     standing_discard = 1'b0;
+    table_begun = 1'b0;
     load_count = 0;
     load_discard = 1'b0;
     model_flags = '0;
@@ -400,7 +402,7 @@ module dcu_tb;
         status_change_ns = $realtime;
       end else begin
         set_flag(TABLE_LATE);
-        if (!standing_discard && late_count < 15) late_count++;
+        if (table_begun && !standing_discard && late_count < 15) late_count++;
       end
       standing_discard = 1'b0;
       running = model_enable && set_valid[active_set];
@@ -434,6 +436,7 @@ module dcu_tb;
   endfunction
 
   function automatic void model_table(logic last, logic [127:0] word);
+    table_begun = 1'b1;
     if (load_discard) begin
       if (last) load_discard = 1'b0;
       return;
@@ -1387,7 +1390,6 @@ module dcu_tb;
     request_start(1);
     wait_cycles(80);
     push_random_table();
-    push_random_table();
     wait_pending("the table loaded after the idle reset");
     request_start(1);
     wait_cycles(150);
@@ -1740,6 +1742,84 @@ module dcu_tb;
     expect_status(status, ACTIVE_VALID, 1'b1);
   endtask
 
+  // After a core reset the DMA starts over 200 cycles into the first field that starts once the
+  // configuration is back, with the table for the next field. Field starts before its first beat
+  // owe no table. With fields of 1,200 cycles that table completes late and its field runs none.
+  logic configuration_restored;
+
+  task automatic restart_fields(int periods, logic reshift, int last_field);
+    int field_cycles = 20 * periods;
+    int restart_field = 0;
+    logic [730:0] image = random_config();
+    configuration_restored = 1'b0;
+    load_first_table_and_config(image);
+    field_periods = periods;
+    stream_begin();
+    for (int field = 1; field <= last_field; field++) begin
+      int table_number = field;
+      if (field >= 4 && (restart_field == 0 || field == restart_field)) table_number = 0;
+      if (restart_field > 0 && field == restart_field + 1 && field_cycles < 1300) table_number = 0;
+      start_field(field, table_number);
+      if (field >= 4 && restart_field == 0 && configuration_restored) restart_field = field;
+      if (field < 3 || (restart_field > 0 && field > restart_field && field < last_field))
+        push_numbered_table(field + 1);
+      else if (field == 3)
+        push_numbered_table(4);
+
+      if (field == 3) begin
+        fork
+          stream_periods(periods - 1, 1'b0);
+          begin
+            // rst_n low for five cycles, 500 cycles before field 4, table 4 pending in long fields
+            while (cycle < last_start_edge + field_cycles - 501) @(phase_event);
+            if (field_cycles > 1300 && !pending) fail("bench: table 4 is not pending before the reset");
+            field_cut = 1'b1;
+            core_reset_fall();
+            while (cycle < reset_fall_edge + 3) @(phase_event);
+            dma_queue.delete();
+            wait_cycles(1);
+            core_reset_rise();
+            if (reshift) begin
+              fork
+                begin
+                  wait_cycles(50);
+                  ring_align();
+                  read_status(status);
+                  ring_write(image);
+                  ring_update_command();
+                  configuration_restored = 1'b1;
+                end
+              join_none
+            end else begin
+              ring_align();
+              ring_update_command();
+              configuration_restored = 1'b1;
+            end
+          end
+        join
+      end else begin
+        fork
+          stream_periods(periods - 1, 1'b0);
+          if (field == restart_field) begin
+            wait_cycles(200);
+            push_numbered_table(field + 1);
+          end
+          if (field == 4 && !reshift) begin
+            wait_cycles(field_cycles / 2);
+            read_status(status);
+            expect_status(status, TABLE_LATE, 1'b1);
+            expect_status(status, ACTIVE_VALID, 1'b0);
+          end
+        join
+      end
+    end
+    if (restart_field == 0) fail("bench: the configuration was not restored before the last field");
+    end_fields(last_field);
+    read_status(status);
+    for (int flag = OVERRUN; flag <= RING_BUSY; flag++) expect_status(status, flag, flag == TABLE_LATE);
+    expect_status(status, ACTIVE_VALID, 1'b1);
+  endtask
+
   task automatic run_table_realign();
     error_late_fields(1'b0);
 
@@ -1757,6 +1837,19 @@ module dcu_tb;
     pulse_core_reset(5);
     wait_cycles(10);
     realign_fields(60, 8, 10);
+
+    // core reset late in field 3, the DMA starting over in field 4
+    pulse_core_reset(5);
+    wait_cycles(10);
+    restart_fields(120, 1'b0, 7);
+    pulse_core_reset(5);
+    wait_cycles(10);
+    restart_fields(60, 1'b0, 8);
+
+    // the configuration shifted in again after a status read, over about six fields
+    pulse_core_reset(5);
+    wait_cycles(10);
+    restart_fields(60, 1'b1, 13);
   endtask
 
   // Design review R7: ring_shift at the edge of ring_update, with no request open, is refused and
