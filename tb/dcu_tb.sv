@@ -1695,6 +1695,28 @@ module dcu_tb;
     expect_status(status, ACTIVE_VALID, 1'b1);
   endtask
 
+  task automatic expect_late_without_set();
+    read_status(status);
+    expect_status(status, TABLE_LATE, 1'b1);
+    expect_status(status, ACTIVE_VALID, 1'b0);
+  endtask
+
+  task automatic expect_late_with_set();
+    read_status(status);
+    for (int flag = OVERRUN; flag <= RING_BUSY; flag++) expect_status(status, flag, flag == TABLE_LATE);
+    expect_status(status, ACTIVE_VALID, 1'b1);
+  endtask
+
+  // rst_n low for five cycles in mid-field, with the DMA's queue lost to the reset
+  task automatic cut_field_by_reset();
+    field_cut = 1'b1;
+    core_reset_fall();
+    while (cycle < reset_fall_edge + 3) @(phase_event);
+    dma_queue.delete();
+    wait_cycles(1);
+    core_reset_rise();
+  endtask
+
   // After a core reset the DMA starts over with the table for the next field, and every field
   // that starts before it is complete runs no table.
   task automatic realign_fields(int periods, int first_running, int last_field);
@@ -1711,12 +1733,7 @@ module dcu_tb;
           begin
             // rst_n low for five cycles, 500 cycles before field 4, and table 4 again after it
             while (cycle < last_start_edge + field_cycles - 501) @(phase_event);
-            field_cut = 1'b1;
-            core_reset_fall();
-            while (cycle < reset_fall_edge + 3) @(phase_event);
-            dma_queue.delete();
-            wait_cycles(1);
-            core_reset_rise();
+            cut_field_by_reset();
             resend_table(4);
             ring_align();
             ring_update_command();
@@ -1727,9 +1744,7 @@ module dcu_tb;
           stream_periods(periods - 1, 1'b0);
           begin
             wait_cycles(field_cycles / 2);
-            read_status(status);
-            expect_status(status, TABLE_LATE, 1'b1);
-            expect_status(status, ACTIVE_VALID, 1'b0);
+            expect_late_without_set();
           end
         join
       end else begin
@@ -1737,9 +1752,7 @@ module dcu_tb;
       end
     end
     end_fields(last_field);
-    read_status(status);
-    for (int flag = OVERRUN; flag <= RING_BUSY; flag++) expect_status(status, flag, flag == TABLE_LATE);
-    expect_status(status, ACTIVE_VALID, 1'b1);
+    expect_late_with_set();
   endtask
 
   // After a core reset the DMA starts over 200 cycles into the first field that starts once the
@@ -1773,12 +1786,7 @@ module dcu_tb;
             // rst_n low for five cycles, 500 cycles before field 4, table 4 pending in long fields
             while (cycle < last_start_edge + field_cycles - 501) @(phase_event);
             if (field_cycles > 1300 && !pending) fail("bench: table 4 is not pending before the reset");
-            field_cut = 1'b1;
-            core_reset_fall();
-            while (cycle < reset_fall_edge + 3) @(phase_event);
-            dma_queue.delete();
-            wait_cycles(1);
-            core_reset_rise();
+            cut_field_by_reset();
             if (reshift) begin
               fork
                 begin
@@ -1806,18 +1814,14 @@ module dcu_tb;
           end
           if (field == 4 && !reshift) begin
             wait_cycles(field_cycles / 2);
-            read_status(status);
-            expect_status(status, TABLE_LATE, 1'b1);
-            expect_status(status, ACTIVE_VALID, 1'b0);
+            expect_late_without_set();
           end
         join
       end
     end
     if (restart_field == 0) fail("bench: the configuration was not restored before the last field");
     end_fields(last_field);
-    read_status(status);
-    for (int flag = OVERRUN; flag <= RING_BUSY; flag++) expect_status(status, flag, flag == TABLE_LATE);
-    expect_status(status, ACTIVE_VALID, 1'b1);
+    expect_late_with_set();
   endtask
 
   task automatic run_table_realign();
