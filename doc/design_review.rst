@@ -142,9 +142,9 @@ Second review
        and no further flag is set.
      - high
      - One table per field. A late count (field starts that found no pending table, with or
-       without a valid set) gives the number of tables to discard before another can become
-       pending. A table discarded for an error counts as one, and when none is owed it stands
-       for the next field's table.
+       without a valid set, once a table beat has been taken since the core reset) gives the
+       number of tables to discard before another can become pending. A table discarded for an
+       error counts as one, and when none is owed it stands for the next field's table.
      - ``table_swap``, ``table_realign``
    * - S3. Whether a disabled slice acts on ``s_start`` was left open
      - One reading misaligned all later tables after a core reset.

@@ -348,7 +348,10 @@ We bring the slice up as follows:
 From then on the DMA sends exactly one table per field, for the field after the one in progress.
 After a core reset alone, software pulses ``ring_update`` again with the configuration still in
 the chain, shifted in again if a status read has moved it, and the DMA starts over with the table
-for the next field. After a ring reset during an update, the update is repeated.
+for the next field. It may start over at any time. Fields that start before its first beat run no
+table. Its first table is used for the field it was sent for, or, when it completes after that
+field has started, it is discarded as late and the next table is used for the next field. After a
+ring reset during an update, the update is repeated.
 
 Configuration ring
 ------------------

@@ -564,10 +564,11 @@ One change followed the freeze, for the half-load miss of the power-ratio check 
 final netlist (run 10). The lane group's first-level gate is split in two at the multiply. It
 does not change what is seen at the ports.
 
-A second change brings the loader and the ring to the rules of the interface note (run 19). A
-field start without a pending set counts as late whether or not a set is valid, a table
-discarded for an error while no late table is owed stands for the next field's table, and a
-shift at the edge of an update is ignored. The block was laid out again from synthesis.
+A second change brings the loader and the ring to the rules of the interface note (runs 19 and
+21). A field start without a pending set counts as late whether or not a set is valid, once a
+table beat has been taken since the core reset. A table discarded for an error while no late
+table is owed stands for the next field's table, and a shift at the edge of an update is
+ignored. The block was laid out again from synthesis each time.
 
 SRAM row
 ~~~~~~~~
@@ -832,8 +833,9 @@ self-checking testbench checks every output beat against it.
    * - ``table_realign``
      - one table per field: a table with an early ``t_last``, then one without ``t_last`` on
        beat 1,023, each sent on time; a core reset late in a field with the stream running and
-       the documented recovery, with fields of 2,400 and of 1,200 cycles; the table that each
-       field runs, against the model
+       the documented recovery, with fields of 2,400 and of 1,200 cycles, the DMA starting over
+       before or after the next field start, and once after the configuration is shifted in
+       again; the table that each field runs, against the model
      - S2, reset of the core alone
    * - ``random``
      - random traffic, tables, stalls and ring commands against the model
