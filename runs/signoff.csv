@@ -3,19 +3,19 @@ dcu,bench_latency_cycles,28
 dcu,bench_pixel_cycles,20
 dcu,bench_power_from_ns,7562
 dcu,bench_power_to_ns,9742
-dcu,cell_area_um2,9140.35
+dcu,cell_area_um2,9108.05
 dcu,core_area_um2,37669.1
 dcu,die_area_um2,39378.6
-dcu,excepted_endpoints,24988
+dcu,excepted_endpoints,24991
 dcu,exceptions,15
-dcu,hold_slack_ns,0.00139
+dcu,hold_slack_ns,6.5e-05
 dcu,max_delays_ns,1
 dcu,period_ns,1
-dcu,power_mw,69.3961
-dcu,setup_slack_ns,0.0125
-dcu,synth_cells,65372
-dcu,timed_endpoints,39266
-dcu,wire_length_um,376195
+dcu,power_mw,69.3082
+dcu,setup_slack_ns,0.016543
+dcu,synth_cells,65391
+dcu,timed_endpoints,39271
+dcu,wire_length_um,375144
 dcu-eco,bench_latency_cycles,28
 dcu-eco,bench_pixel_cycles,20
 dcu-eco,bench_power_from_ns,7562
