@@ -1842,18 +1842,13 @@ module dcu_tb;
     wait_cycles(10);
     realign_fields(60, 8, 10);
 
-    // core reset late in field 3, the DMA starting over in field 4
-    pulse_core_reset(5);
-    wait_cycles(10);
-    restart_fields(120, 1'b0, 7);
-    pulse_core_reset(5);
-    wait_cycles(10);
-    restart_fields(60, 1'b0, 8);
-
-    // the configuration shifted in again after a status read, over about six fields
-    pulse_core_reset(5);
-    wait_cycles(10);
-    restart_fields(60, 1'b1, 13);
+    // core reset late in field 3, the DMA starting over in field 4 with fields of 2,400 and
+    // 1,200 cycles, then once the configuration is shifted in again after a status read
+    for (int restart_case = 0; restart_case < 3; restart_case++) begin
+      pulse_core_reset(5);
+      wait_cycles(10);
+      restart_fields(restart_case == 0 ? 120 : 60, restart_case == 2, restart_case == 0 ? 7 : restart_case == 1 ? 8 : 13);
+    end
   endtask
 
   // Design review R7: ring_shift at the edge of ring_update, with no request open, is refused and
