@@ -7,11 +7,11 @@ row along its north edge. These notes give what the chip team needs to place, po
 block. The behaviour at the ports is in the DCU interface note, and the floorplan and constraints
 in the DCU plan.
 
-Every figure below names the run that made it. Release 1.3 (run 19) is a new layout from
-synthesis after a change to the table loader and the ring (DCU plan, Outline), and it releases
-the routed base with its spare cells. Its outline and supply pins are those of run 14, and its
-signal pins, clock tree, drop and generated port and spare tables are run 19's. Tables that name
-an earlier run were not measured again on run 19. Figures that rest on the SRAM's typical-only
+Every figure below names the run that made it. Release 1.4 (run 21) is a new layout from
+synthesis after a change to the table loader (DCU plan, RTL freeze), and it releases the routed
+base with its spare cells. Its outline and supply pins are those of run 14, and its signal pins,
+clock tree, drop and generated port and spare tables are run 21's. Tables that name an earlier
+run were not measured again on run 21. Figures that rest on the SRAM's typical-only
 view are marked as estimates.
 
 Views
@@ -81,13 +81,13 @@ the die edge.
 Pins
 ----
 
-The table gives the 789 signal pins of run 19, read from its LEF abstract. Positions run along
+The table gives the 789 signal pins of run 21, read from its LEF abstract. Positions run along
 the edge from the die origin (south-west corner), in um. The buses are spread over two layers of
 one direction, bit by bit, except ``m_data``, which lies on M4 alone. The ranges give the extent
 of each bus. The pins are placed after global placement, so their positions follow the placement
 of each layout run within the edges and layers of the DCU plan.
 
-.. list-table:: Signal pins (run 19)
+.. list-table:: Signal pins (run 21)
    :header-rows: 1
 
    * - edge
@@ -98,28 +98,28 @@ of each layout run within the edges and layers of the DCU plan.
    * - west
      - ``s_data[299:0]``
      - 300
-     - M4 (109), M6 (191)
-     - 55.568 to 94.352
+     - M4 (122), M6 (178)
+     - 57.616 to 92.816
    * - west
      - ``s_valid``, ``s_start``
      - 2
      - M6, M4
-     - 87.056, 83.916
+     - 87.184, 83.628
    * - west
      - ``s_position[23:0]``
      - 24
      - M4 (8), M6 (16)
-     - 80.656 to 93.200
+     - 73.616 to 90.540
    * - east
      - ``m_data[255:0]``
      - 256
      - M4
-     - 69.228 to 95.436
+     - 69.612 to 95.724
    * - east
      - ``m_ready``, ``m_valid``
      - 2
      - M4
-     - 77.196, 88.044
+     - 77.292, 87.660
    * - north
      - ``t_data[127:0]``
      - 128
@@ -129,18 +129,18 @@ of each layout run within the edges and layers of the DCU plan.
      - ``t_valid``, ``t_last``, ``t_ready``
      - 3
      - M7, M7, M5
-     - 91.536, 90.000, 119.532
+     - 92.432, 92.560, 119.052
    * - north
      - ``ring_in``, ``ring_update``, ``ring_capture``, ``ring_shift``, ``ring_clk``,
        ``ring_rst_n``, ``ring_out``
      - 7
-     - M7, M5, M5, M5, M5, M5, M7
-     - 91.664, 97.836, 97.932, 98.028, 103.980, 104.652, 112.656
+     - M5, M7, M7, M7, M5, M5, M7
+     - 74.892, 88.976, 89.232, 89.104, 100.620, 101.292, 112.528
    * - south
      - ``clk``, ``rst_n``
      - 2
-     - M5, M5
-     - 48.012, 120.876
+     - M5, M7
+     - 47.916, 114.320
    * - south
      - ``scan_en``
      - 1
@@ -149,14 +149,14 @@ of each layout run within the edges and layers of the DCU plan.
    * - south
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - 64
-     - M5 (30), M7 (34)
-     - 2.700 to 215.820
+     - M5 (44), M7 (20)
+     - 2.700 to 220.140
 
 Note that the ``s_`` and ``m_`` pins sit near the middle of the west and east edges, between
-y = 55 and 96 um. The 258 ``m_`` pins take 26.2 um of the east edge, so the image packer's
+y = 57 and 96 um. The 258 ``m_`` pins take 26.1 um of the east edge, so the image packer's
 receiving registers should sit beside the middle of the block's east edge. The ``t_data`` pins
 run along the eastern half of the SRAM row, above the loader's port registers, and the other
-``t_`` pins and the ``ring_`` pins lie between x = 90 and 120 um on the north edge.
+``t_`` pins and the ``ring_`` pins lie between x = 74 and 120 um on the north edge.
 
 Power
 -----
@@ -193,7 +193,7 @@ The block takes at most 3% of the supply on each rail, counted from its own M9 p
 grid, bumps and package must hold the rest of the chip's drop budget between the supply and those
 pins.
 
-.. list-table:: Static IR drop at 0.7 V with ideal supplies at the M9 pins (run 19, sign-off)
+.. list-table:: Static IR drop at 0.7 V with ideal supplies at the M9 pins (run 21, sign-off)
    :header-rows: 1
 
    * - rail
@@ -206,10 +206,10 @@ pins.
      - at the SRAM ``gen_bank[1].u_bank.u_sram_b``, (104.1, 130.7) um
    * - ``VSS``
      - 3% (21.0 mV)
-     - 1.32% (9.3 mV)
+     - 1.44% (10.1 mV)
      - at a port register of the loader below the SRAM row, (158.0, 88.0) um
 
-The drop analysis drew 69.4 mW (full load at TT, of which 43.0 mW in the SRAMs), that is 99 mA
+The drop analysis drew 69.3 mW (full load at TT, of which 43.0 mW in the SRAMs), that is 99 mA
 per rail. The SRAM share holds the 32 mW budget of the SRAM row (see Power by mode), so the drop
 is taken at the row's full read rate.
 
@@ -221,54 +221,54 @@ block ends in a synchroniser or is held still by a synchronised handshake, so th
 relation between the two. ``clk`` enters on the south edge and ``ring_clk`` on the north edge.
 ``ring_clk`` may stop between ring sequences.
 
-.. list-table:: Clock insertion delay, pin to register clock pins (run 19)
+.. list-table:: Clock insertion delay, pin to register clock pins (run 21)
    :header-rows: 1
 
    * - clock
      - corner
      - mean arrival at the registers (sign-off)
-     - earliest and latest register, rising (clock report)
+     - earliest and latest register, rising (clock report at SS, sign-off at TT and FF)
    * - ``clk``
      - SS
-     - 354 ps
-     - 330 to 389 ps
+     - 356 ps
+     - 324 to 387 ps
    * - ``clk``
      - TT
-     - 263 ps
+     - 264 ps
      - 244 to 288 ps
    * - ``clk``
      - FF
-     - 210 ps
-     - 193 to 234 ps
+     - 211 ps
+     - 195 to 231 ps
    * - ``ring_clk``
      - SS
-     - 295 ps
-     - 283 to 300 ps
+     - 306 ps
+     - 300 to 310 ps
    * - ``ring_clk``
      - TT
-     - 222 ps
-     - 208 to 226 ps
+     - 230 ps
+     - 221 to 234 ps
    * - ``ring_clk``
      - FF
-     - 179 ps
-     - 166 to 183 ps
+     - 187 ps
+     - 174 to 191 ps
 
 The tree is built from the block's clock gates (DCU plan, Clock tree): a buffer at the pin, one
 trunk buffer over the first-level gates, each gate driving one buffer, and leaf buffers of at
-most 20 registers. It has 60 ps of skew in the sign-off report, the port registers on ``clk``
-lie within 36 ps of the mean arrival at every corner, and the worst register clock-pin slew is
-31.1 ps at TT (run 19, sign-off). The Liberty views give the earliest and latest arrival at the
+most 20 registers. It has 63 ps of skew in the sign-off report, the port registers on ``clk``
+lie within 32 ps of the mean arrival at every corner, and the worst register clock-pin slew is
+30.0 ps at TT (run 21, sign-off). The Liberty views give the earliest and latest arrival at the
 block's sinks as the clock-tree path of the ``clk`` pin (the generated tables below).
 
 The port budgets below count from the mean arrival at the block's port registers, not from the
 ``clk`` pin. The chip's clock tree must therefore treat the ``clk`` pin of the DCU as a sink with
-the block's insertion delay, so that the pin is reached about 0.35 ns (SS) earlier than the
+the block's insertion delay, so that the pin is reached about 0.36 ns (SS) earlier than the
 registers that exchange data with the ``s_``, ``t_`` and ``m_`` ports. The Liberty views carry
 this delay as the clock-tree path of the ``clk`` pin, and a tree builder that balances macro
 insertion delay (``clock_tree_synthesis -insertion_delay`` in OpenROAD) takes it from there.
 Balanced as an ordinary sink instead, the block's registers clock about a third of a period late,
 so its outputs lose that time against their 400 to 550 ps budgets and its inputs need that much
-more hold. The same holds for ``ring_clk`` with 0.29 ns, against budgets of 4 ns.
+more hold. The same holds for ``ring_clk`` with 0.31 ns, against budgets of 4 ns.
 
 Port budgets
 ------------
@@ -376,7 +376,7 @@ In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz). E
 the synchronisers and reset synchronisers is on a chain, and every clock gate is open. ``scan_en``
 must be 0 in functional operation.
 
-.. list-table:: Scan chains (run 19, scan shift check)
+.. list-table:: Scan chains (run 21, scan shift check)
    :header-rows: 1
 
    * - chains
@@ -389,27 +389,27 @@ must be 0 in functional operation.
      - 216 (2.16 us)
    * - 30, 31
      - ``ring_clk``
-     - 366, 367
+     - 367, 366
      - 367 (3.67 us)
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, 7,198 flops in all, and a load of every chain
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, 7,199 flops in all, and a load of every chain
 at once takes 367 shifts. ASAP7's scan flops have only an inverting output, so the data inverts at
 every stage, and the scan chain table gives each stage's polarity. The registers of each gated
-clock net follow each other in a chain. Shift timing holds with +689 ps of setup at SS and
-+1.4 ps of hold at FF, the latter from ``scan_en`` to an SE pin of the ring's chains (run 19,
-sign-off). The ``scan_en`` tree reaches 7,340 SE and clock-gate test enable pins, 6,602 on
+clock net follow each other in a chain. Shift timing holds with +682 ps of setup at SS and
++0.07 ps of hold at FF, the latter from ``scan_en`` to an SE pin of the ring's chains (run 21,
+sign-off). The ``scan_en`` tree reaches 7,341 SE and clock-gate test enable pins, 6,603 on
 ``clk`` and 738 on ``ring_clk``. The 80 spare flops are scan flops off the chains, with SI and
 SE tied low. No test patterns or fault coverage figures have been made.
 
 Power by mode
 -------------
 
-The figures come from the power reports of run 19, which take the released netlist with its
+The figures come from the power reports of run 21, which take the released netlist with its
 extracted parasitics and the activity of the testbench run for each load. Standard cells use the
 Liberty view of their corner. The SRAMs have only a typical view, which is also used at SS, so
 their figures are estimates.
 
-.. list-table:: Power at SS (run 19)
+.. list-table:: Power at SS (run 21)
    :header-rows: 1
 
    * - load
@@ -420,24 +420,24 @@ their figures are estimates.
      - standard cells, share of full load
    * - full load
      - 8x at the maximum input rate
-     - 21.16
+     - 21.11
      - 10.80
-     - 31.97
+     - 31.91
      - 100%
    * - half load
      - 16x at the maximum input rate
-     - 12.44
+     - 12.37
      - 6.48
-     - 18.92
-     - 58.8% (limit 60%)
+     - 18.85
+     - 58.6% (limit 60%)
    * - idle
      - stream stopped, slice enabled, clock running
-     - 0.77
+     - 0.74
      - 1.03
-     - 1.80
-     - 3.6% (limit 12%)
+     - 1.77
+     - 3.5% (limit 12%)
 
-.. list-table:: Power at TT (run 19)
+.. list-table:: Power at TT (run 21)
    :header-rows: 1
 
    * - load
@@ -446,51 +446,51 @@ their figures are estimates.
      - total (mW)
      - standard cells, share of full load
    * - full load
-     - 26.54
+     - 26.45
      - 10.80
-     - 37.35
+     - 37.25
      - 100%
    * - half load
-     - 15.48
+     - 15.37
      - 6.48
-     - 21.97
-     - 58.3% (limit 60%)
+     - 21.86
+     - 58.1% (limit 60%)
    * - idle
-     - 0.60
+     - 0.56
      - 1.03
-     - 1.64
-     - 2.3% (limit 12%)
+     - 1.59
+     - 2.1% (limit 12%)
 
 At full load the clock tree takes 3.2 mW at SS (15% of the standard cells), and the standard cells
-leak 0.22 mW at SS and 0.02 mW at TT. The 840 spare cells and ties draw about 1 uW at SS (run 19,
+leak 0.23 mW at SS and 0.02 mW at TT. The 840 spare cells and ties draw about 1 uW at SS (run 21,
 power reports).
 
 In the ``shift`` mode both clocks run at 100 MHz with every clock gate open. The figures below come
 from 512 shifts of random data through all chains after they have filled, in a simulation of the
 released netlist (``scripts/shift_power.py``), with the ``shift`` SDC and the extracted parasitics.
-The static drop at that power is 0.13% on ``VDD`` and 0.16% on ``VSS`` at SS (0.63 V).
+The static drop at that power is 0.13% on ``VDD`` and 0.17% on ``VSS`` at SS (0.63 V).
 
-.. list-table:: Power in the shift mode at 100 MHz (run 19, shift power check)
+.. list-table:: Power in the shift mode at 100 MHz (run 21, shift power check)
    :header-rows: 1
 
    * - group
      - SS (mW)
      - TT (mW)
    * - standard cells
-     - 3.94
-     - 4.74
+     - 3.96
+     - 4.76
    * - of it clock tree
      - 0.59
      - 0.72
    * - of it registers
-     - 1.31
+     - 1.33
      - 1.58
    * - SRAMs, estimate
      - 3.19
      - 3.19
    * - total
-     - 7.12
-     - 7.93
+     - 7.15
+     - 7.95
 
 SRAM power
 ~~~~~~~~~~
@@ -540,7 +540,7 @@ made needs new masks for the metal and via layers only. A cluster has 19 spares 
 (DCU plan, Spare cells). Every spare input is tied low by the cluster's TIELO and every output is
 open. The spare flops are scan flops with their clock, D, SI and SE pins on the tie, so they are
 outside the clock tree and the scan chains. No row site lies more than 21.6 um from a
-cluster (run 19, design figures check).
+cluster (run 21, design figures check).
 
 A metal-only fix is applied by ``make eco-metal METAL_ECO=edits`` from an edit list in ``eco/``. The stage takes
 the nearest free spare of the named kind for each edit, moves the spare's inputs from the tie to
@@ -558,7 +558,7 @@ An edit list is tied to one base: it carries the SHA-256 checksum of the base's 
 and the stage stops on any other base. A new base, even from a flow change that moves one cell,
 needs a new list from ``make eco-candidates``. The list in ``eco/`` is release 1.2.1's, chosen on
 the base that the flow builds at 634bb4a (checksum c69d9cb9...2537, runs record 17), so it stops
-on release 1.3's base, which has no fix.
+on release 1.4's base, which has no fix.
 
 For a metal fix the chip team sends:
 
@@ -577,31 +577,32 @@ flop's leaf, and one that splices it into a chain changes the scan chain table.
 Known weaknesses
 ----------------
 
-.. list-table:: Known weaknesses (run 19 unless noted)
+.. list-table:: Known weaknesses (run 21 unless noted)
    :header-rows: 1
 
    * - item
      - figure
      - what it means for the chip
    * - hold at FF
-     - +8.6 ps in ``func``, from ``scan_in[3]`` to ``u_input.sample[277]``; +1.4 ps in
-       ``shift``, from ``scan_en`` to an SE pin of the ring's chains; the port paths have 0 ps of
-       minimum input delay
+     - +8.4 ps in ``func``, from ``u_packer.assembly[121]`` to the SI pin of
+       ``u_packer.assembly[137]``, inside the block, and +9.0 ps from ``m_ready`` to
+       ``u_packer.m_data[250]``; +0.07 ps in ``shift``, from ``scan_en`` to an SE pin of the
+       ring's chains; the port paths have 0 ps of minimum input delay
      - more hold uncertainty on the block would break it, and any delay outside the block on
-       ``scan_en`` and ``scan_in`` adds to the margin
+       ``scan_en`` and ``m_ready`` adds to the margin
    * - setup at SS
-     - +12.5 ps, from ``gen_lane[4].u_lane.slope_fy[5]`` to
-       ``gen_lane[4].u_lane.coefficient[12]``, inside the block
+     - +16.5 ps, from ``gen_lane[4].u_lane.slope_fy[5]`` to
+       ``gen_lane[4].u_lane.coefficient[13]``, inside the block
      - none at the ports
    * - port registers off the mean ``clk`` arrival
-     - 20.0 ps against the limit of 50 ps in ``func``
+     - 31.9 ps against the limit of 50 ps in ``func``
      - a chip clock that arrives later at the ``clk`` pin moves every port budget with it
    * - ``t_ready`` output setup at SS
-     - +50.0 ps against its 550 ps budget and 10 fF (sign-off's output setup)
+     - +52.5 ps against its 550 ps budget and 10 fF (sign-off's output setup)
      - the DMA's path from the pin must stay within the budget
    * - ``scan_en`` constraints
      - sign-off's constraint check takes the two references of ``scan_en`` in ``shift`` as
-       unbounded crossings (its item stays open); every one of the 7,340 endpoints is timed
+       unbounded crossings (its item stays open); every one of the 7,341 endpoints is timed
        against its own clock, and the project's check confirms that
      - the tester must hold ``scan_en`` within 4 ns of both clocks' edges in ``shift``
    * - SRAM timing and power
@@ -610,20 +611,20 @@ Known weaknesses
        to the view
      - budget 32 mW for the SRAM row, and every SRAM figure is an estimate
    * - hold buffers on the ``s_`` ports
-     - 1,230 buffers, 0.19 mW at SS at full load (run 14, power check, per instance); 2,430 hold
-       buffers in all in run 19
+     - 1,230 buffers, 0.19 mW at SS at full load (run 14, power check, per instance); 1,952 hold
+       buffers in all in run 21
      - none at the ports, the power figures above include them
    * - ``shift`` mode power
-     - 3.94 mW of standard cells at SS from zero-delay simulation, glitches not counted
+     - 3.96 mW of standard cells at SS from zero-delay simulation, glitches not counted
      - budget some margin over the figure for the test mode
    * - cell count
-     - 70,055 placed cells without taps and fill (760 spares and 80 ties among them), 65,372
+     - 69,538 placed cells without taps and fill (760 spares and 80 ties among them), 65,391
        after synthesis, within the planned size
        of about 76,000 (DCU plan, Planned size), against the first estimate of about 50,000
      - none at the fixed outline
    * - surviving mutants
-     - one in the sign-off of run 19: ``gen_lane[7].u_lane.align_valid`` held at 1, whose proof
-       in sign-off ends undecided on a loaded machine (decided in runs 14 and 18); the reset
+     - one in the sign-off of run 21: ``gen_lane[7].u_lane.align_valid`` held at 1, whose proof
+       in sign-off ends undecided on a loaded machine (decided in runs 14, 18 and 20); the reset
        value of the registered ``s_valid`` survived the control mutants of runs 16 to 18. ``make formal-mutant`` proves both
        equivalent (``MUTANT=input_reset`` and ``MUTANT=align_valid``)
      - none at the ports, as far as is known
