@@ -321,3 +321,15 @@ is an estimate.
      - 0
      - outputs byte-equal to run 19's
      - 19-repaired-rules.rst
+   * - 21 new layout from synthesis with the loader's late count held until the first table
+       beat after a core reset, record run from an empty build folder and ``HOME``
+     - 789769e (flow and RTL), 18db567 (bench), 91cf3de (its views)
+     - GDS, whole sign-off run (OPEN on ``constrained``, ``rebuilt`` failed on release 1.3's
+       views), own checks, hand-off read-back
+     - +16.5 (sign-off, SS)
+     - 0
+     - +8.4 (``func``), +0.07 (``shift``)
+     - 0
+     - 0
+     - 9,108 (69,538 placed cells)
+     - 21-restart-after-reset.rst; runs/signoff.csv
