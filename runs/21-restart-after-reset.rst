@@ -114,5 +114,18 @@ extraction ``scan_enable_check`` prints -10.3 ps for the same pin at FF (for inf
 run 19, where it printed -4.1 ps against sign-off's +1.4 ps); sign-off's figure is the one
 judged.
 
+The committed tree (1204e83: run 21's views, the bench of 766aa74, whose three restart cases
+run from one call site) was then judged on run 21's build with ``signoff run signoff/dcu.toml``:
+
+::
+
+   SIGNOFF OPEN dcu (not signed off): 29 passed; open: constrained;
+     not applicable: frozen, antenna, levels, faults
+
+``lock``, ``rebuilt`` and ``record`` passed, so the committed views and figures are those of the
+build. The ``align_valid`` mutant again survived on its CPU limit (29 of 30, 20 of 20).
+``.ci/run`` on a clean clone of 1204e83 with ``HOME`` unset passed in about 36 minutes beside
+that sign-off run; the bench's C++ build took most of it under that load.
+
 Not done in this run: a release run, since ``--release`` cannot pass while the ``tool:`` row
 stands, and a metal-only ECO on the new base.
